@@ -1,0 +1,201 @@
+Specification
+=============
+
+maardu-d2drx is the receive side of one die-to-die port. A source-synchronous PHY captures 72 lanes on
+their forwarded clock and hands us 16 bits per lane in every core cycle, already word-aligned. We
+deskew and repair the lanes, decode four Reed-Solomon codewords per flit, check the flit CRC, keep
+per-lane error statistics, and deliver the payloads on an 864-bit fabric stream at 1.125 GHz.
+
+The port has four modules of 16 data lanes and two spares each. Each module is one hardened partition,
+``rx_module``, placed four times. The top level, ``d2drx``, is the spine between them and holds the
+pipeline stations, the merge onto the fabric stream, the sparing and retrain sequencer and the
+register port. What is seen at the ports and registers is given in *Interface*, and the sideband
+protocol in *Sideband protocol*.
+
+Throughput and sizes
+--------------------
+
+A lane runs at 18 Gb/s, which is 16 bits per core cycle. A flit is two beats of 16 lanes of 16 bits,
+64 bytes, so a module delivers one flit every two cycles, and the port four flits every two cycles:
+4 x 512 bits / 1.778 ns = 1.15 Tb/s raw. Of each flit, 8 bytes are check symbols and 2 bytes CRC, so the
+payload is 54 bytes, and the fabric moves the equivalent of two payloads (864 bits) per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - per module
+     - port
+   * - lanes (data and spare)
+     - 16 + 2
+     - 72
+   * - lane bits into the partition
+     - 288
+     - 1,152
+   * - payload bits out of the partition
+     - 432 + valid + error
+     - 1,736
+   * - flits per 1,000 cycles
+     - 500
+     - 2,000
+
+Partition pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - unit
+     - cycles
+     - job
+   * - input register
+     - 1
+     - every pin registered at the spine edge
+   * - ``lane_deskew``
+     - 1 to ``DESKEW_DEPTH``
+     - one flop FIFO per lane; the latest lane is read out one cycle after it is written
+   * - ``repair_mux``
+     - 1
+     - shift-style steering of 18 physical lanes to 16 logical lanes, with two skip positions
+   * - ``flit_assembler``
+     - 1
+     - the second beat completes the 512-bit flit register
+   * - ``fec_decoder`` (x4)
+     - 4
+     - syndromes, logs of both syndromes, position and range check, correction
+   * - ``flit_crc``
+     - 2
+     - CRC-16 over the corrected payload, compared with the received CRC, then the payload register
+   * - ``spare_monitor``
+     -
+     - PRBS check on the lanes that the map skips
+   * - ``error_counters``
+     -
+     - per-lane counts, window timer, snapshot write
+   * - ``event_logger``
+     -
+     - corrected events into a FIFO and the log memory
+   * - ``lane_classifier``
+     -
+     - grades and the proposed repair map at each window end
+   * - ``module_registers``
+     -
+     - register bus slave for counters, status and both memories
+
+The decode stages hold a flit for two cycles, so their register banks are clock-gated. A valid bit
+moves one stage per cycle and enables each bank in turn, so neighbouring banks load on alternate cycles
+and a flit still advances one stage per cycle. No stage relies on a multicycle path.
+
+The locate step is the hardest path in the partition. The two logs are table look-ups of about six
+levels, and the position is their difference modulo 255, followed by a range check and a 16-way
+one-hot decode. We give the logs a cycle of their own and the subtraction and range check another, so
+the correction stage only decodes the position and XORs the magnitude into one byte.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after the PHY boundary capture
+     - register
+   * - 1
+     - lane station (spine)
+   * - 2
+     - partition input register
+   * - 3
+     - deskew FIFO (latest lane)
+   * - 4
+     - repair mux output
+   * - 5
+     - flit register (second beat)
+   * - 6 to 9
+     - syndromes, logs, position, correction
+   * - 10, 11
+     - CRC, payload output register
+   * - 12
+     - payload station (spine)
+   * - 13
+     - fabric output register, first half
+
+The specification's limit is 18 cycles, so 5 cycles remain for stations that placement may still ask
+for. If one bus of one pair needs a second station, the same bus of the other pair gets a delay
+register, so every module keeps the same latency.
+
+Memories
+--------
+
+Each partition holds two SRAMs of the kit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - macro
+     - words x bits
+     - size (um)
+     - use
+   * - ``snapshot_ram``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 33.25 x 46.8
+     - one snapshot per window, 64 windows
+   * - ``event_log_ram``
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - 8.36 x 42.0
+     - corrected events, circular
+
+Both are single-port and have only a typical timing view with 218 ps clock-to-output, so sign-off
+derates them by 10% and every figure that rests on them is an estimate. Power analysis adds 1.5 mW per
+SRAM, as the specification states.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk_core``
+     - port
+     - 888.888 ps (1.125 GHz)
+     - everything but the register port
+   * - ``clk_reg``
+     - divide-by-2 of ``clk_core`` in the spine
+     - 1,777.8 ps
+     - register port and configuration registers
+   * - ``clk_reg_out``
+     - ``clk_reg`` forwarded to an output port
+     - 1,777.8 ps
+     - timing reference of the AXI4-Lite port
+   * - ``clk_core`` in mode ``shift``
+     - port
+     - 5 ns
+     - scan shift; ``clk_reg`` follows ``clk_core`` through the test bypass
+
+``clk_core`` enters at the middle of the north edge and runs down a trunk in the spine. The tree taps
+each partition's clock pin at the middle of its spine edge and balances the partitions' insertion delay,
+taken from their timing views, against the spine's own registers. ``clk_reg`` starts one divider delay
+after ``clk_core``, so the paths from ``clk_core`` to ``clk_reg`` need hold margin.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous active-low inputs. Each has a synchronizer built from
+non-scan asynchronous flops behind a wrapper. Every other flop has a synchronous reset, because the kit
+has no scan flop with an asynchronous reset. The core reset reaches the partitions through a pipeline of
+equal depth for all four. What each reset alone does is given in *Interface*.
+
+Test
+----
+
+The design has full scan. The kit's ``SDFH`` flops replace the plain flops after the floorplan, and the
+chains are stitched by placement after global placement. Each partition has eight chains of about equal
+length with their own pins, and the spine has eight more, each with a ``scan_in`` and ``scan_out`` bit at
+the top. ``scan_en`` drives every clock gate's test enable through a buffer tree, and ``test_mode``
+selects the divider bypass and the reset bypass. No chain ends on a synchronizer's first stage.
