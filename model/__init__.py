@@ -1,0 +1,1 @@
+"""Reference model of the receive-side die-to-die adapter."""
