@@ -1,0 +1,12 @@
+# d2drx, functional mode
+set mode func
+set core_period 888.888
+source [file join [file dirname [info script]] d2drx_clocks.sdc]
+
+# Functional mode holds the test controls low: the divider drives clk_reg, the resets are not bypassed
+# and the scan shift paths are left out.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set test_input_share 0.50
+source [file join [file dirname [info script]] d2drx_ports.sdc]

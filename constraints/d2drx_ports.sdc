@@ -1,0 +1,49 @@
+# d2drx: port budgets of the specification
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+
+# PHY lanes
+set_input_delay {*}$core_clock -max 356 [get_ports {phy_*}]
+set_input_delay {*}$core_clock -min 0 [get_ports {phy_*}]
+
+# fabric stream
+set_output_delay {*}$core_clock -max 400 [get_ports {fab_*}]
+set_output_delay {*}$core_clock -min 0 [get_ports {fab_*}]
+
+# sideband, both directions
+set sideband_inputs [get_ports {sb_rx_valid sb_rx_data[*] sb_tx_ready}]
+set sideband_outputs [get_ports {sb_rx_ready sb_tx_valid sb_tx_data[*]}]
+set_input_delay {*}$core_clock -max 445 $sideband_inputs
+set_input_delay {*}$core_clock -min 0 $sideband_inputs
+set_output_delay {*}$core_clock -max 445 $sideband_outputs
+set_output_delay {*}$core_clock -min 0 $sideband_outputs
+
+# register port, against the forwarded clock at its pin
+set register_inputs [get_ports {reg_*} -filter "direction == input"]
+set register_outputs [get_ports {reg_*} -filter "direction == output"]
+set_input_delay -clock clk_reg_out -max 980 $register_inputs
+set_input_delay -clock clk_reg_out -min 0 $register_inputs
+set_output_delay -clock clk_reg_out -max 980 $register_outputs
+set_output_delay -clock clk_reg_out -min 0 $register_outputs
+
+# test
+set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$core_clock -max [expr {$test_input_share * $core_period}] $test_inputs
+set_input_delay {*}$core_clock -min 0 $test_inputs
+set_output_delay {*}$core_clock -max [expr {0.50 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# resets
+# Both resets are asynchronous and reach only the asynchronous pins of their synchronizers' first
+# stages. The bound of one core cycle keeps their wiring short, and a hold check against a clock that
+# they do not follow means nothing.
+set resets [get_ports {rst_core_n rst_reg_n}]
+set_input_delay -clock clk_core 0 $resets
+set_max_delay -ignore_clock_latency $core_period -from $resets
+set_false_path -hold -from $resets
+
+# The ready outputs of the register port fall at once when a reset asserts, through the synchronizer's
+# asynchronous pin. That path keeps the same one cycle, on top of the port's output budget, which the
+# bound counts in.
+set_max_delay -ignore_clock_latency [expr {$core_period + 980}] -from $resets -to $register_outputs

@@ -1,0 +1,8 @@
+# rx_module, scan shift mode
+set core_period 5000
+source [file join [file dirname [info script]] rx_module_clocks.sdc]
+
+# scan_en is not held here, so both the shift and the capture paths are timed at the scan clock,
+# and the clock gates, whose SE it drives, pass the clock in the timing as they do in silicon.
+set test_input_share 0.50
+source [file join [file dirname [info script]] rx_module_ports.sdc]

@@ -1,0 +1,27 @@
+# GDS of a finished level: the DEF's layout with the GDS of its cells and blocks merged in.
+# klayout -zz -r flow/def2gds.py -rd tech_file=LYT -rd lef_files="A B" -rd def_file=D -rd gds_files="C D" -rd out_file=G
+import pya
+
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# Cells that the DEF reader drew from their LEF outlines take their shapes from the GDS libraries.
+# SRAMs have no GDS in the kit and keep their outlines.
+for path in gds_files.split():
+    library = pya.Layout()
+    library.read(path)
+    for cell in library.each_cell():
+        target = layout.cell(cell.name)
+        if target is None or target.cell_index() == top.cell_index():
+            continue
+        target.clear()
+        target.copy_tree(cell)
+
+layout.write(out_file)
