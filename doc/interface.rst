@@ -219,8 +219,9 @@ Module states
 Sideband
 --------
 
-See the section *Sideband messages* below for the layouts. The sequencer and the far die exchange
-requests and answers, and the far die alone decides whether a repair or a start takes place.
+*Sideband protocol* gives the message layouts, the exchanges and the deadline rule. The sequencer and
+the far die exchange requests and answers, and the far die alone decides whether a repair or a start
+takes place.
 
 Register port
 -------------
@@ -474,8 +475,8 @@ Partition ports
 ---------------
 
 Every signal pin of ``rx_module`` is on its spine edge. All inputs are registered inside the partition
-before use except ``clk_core``, ``rst_n``, ``scan_in``, ``scan_en`` and the ``cfg_`` inputs, and all outputs
-leave from a register.
+before use except ``clk_core``, ``rst_n``, ``scan_in`` and ``scan_en``, and all outputs leave from a
+register.
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +557,12 @@ read out in cycle u + 2. So ``align_point`` must be presented in the cycle in wh
 marker word is at the pins, and a lane whose marker was at the pins s cycles earlier still holds it if
 s is at most ``DESKEW_DEPTH - 1``.
 
-The spine sends at most one register request at a time and waits for its response.
+``repair_load`` reaches the pins at least two cycles before the ``flit_sync`` that names the flit it
+takes effect on. ``align_start`` wins over an ``align_point`` in the same cycle, and over an alignment
+result in flight. ``repair_*``, ``align_*``, ``flit_sync`` and ``flit_number`` cross the same number of
+stations in the spine for every module. ``flit_sync`` is high every second cycle once the port is aligned, and never in two cycles running; the
+partition's decode banks rely on that spacing. The spine sends at most one register request at a time and
+waits for its response.
 
 Requests that meet
 ------------------

@@ -1,0 +1,356 @@
+Sideband protocol
+=================
+
+The sideband is a 32-bit valid/ready link in each direction between our sparing sequencer and the
+far die's transmitter. The two dies use it to train modules, to start them, and to move a module to a
+new repair map on a flit that both dies agree on. Every exchange is a request and one answer. Only
+the far die decides whether a repair or a start takes place, and once it has said yes, both dies are
+bound to switch on the agreed flit.
+
+Flit numbers in messages are bits 15:0 of the port's flit number and are compared modulo 2^16 as
+signed differences, so "a is at most b" means that ``(b - a) mod 2^16`` is below 2^15.
+
+Messages
+--------
+
+Each transfer carries one message. There are two layouts.
+
+Repair layout (repair, start and their answers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - opcode
+   * - 27:26
+     - module
+   * - 25:21
+     - skip1 of the map
+   * - 20:16
+     - skip0 of the map
+   * - 15:0
+     - flit number N on which the map takes effect
+
+Training layout (training requests and their answers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - opcode
+   * - 27:26
+     - module
+   * - 25:18
+     - zero
+   * - 17:0
+     - lane mask
+
+Bits 25:16 of the repair layout are the map exactly as it appears on ``repair_map`` (``{skip1, skip0}``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 12 50
+
+   * - opcode
+     - name
+     - layout
+     - sent by
+     - meaning
+   * - 0x1
+     - ``TRAIN_REQ``
+     - training
+     - either die
+     - please train this module; the mask names the lanes that failed the sender's last alignment
+       of the module (zero if none)
+   * - 0x2
+     - ``TRAIN_ACK``
+     - training
+     - either die
+     - answer to ``TRAIN_REQ``, mask zero
+   * - 0x4
+     - ``REPAIR_REQ``
+     - repair
+     - our die
+     - switch the running module to this map on flit N
+   * - 0x5
+     - ``START_REQ``
+     - repair
+     - our die
+     - the module is aligned; start data with this map on flit N
+   * - 0x6
+     - ``ACK``
+     - repair
+     - far die
+     - the repair or start takes place on flit N; map and N are copied from the request
+   * - 0x7
+     - ``REFUSE``
+     - repair
+     - far die
+     - it does not; map and N are copied from the request
+
+Any other opcode, a request that the receiving die never gets, or an answer that does not match an
+outstanding request of the same module (opcode class, map and N) is unexpected. We drop it and count
+it in ``SIDEBAND_ERRORS``.
+
+Exchanges
+---------
+
+Each die has at most one outstanding request per module. A request is outstanding from the cycle it
+leaves the die until its answer arrives. The far die answers every request:
+
+- ``TRAIN_REQ`` with ``TRAIN_ACK``, always. The far die sends training flits on the module from the
+  flit after it sends the ``TRAIN_ACK``.
+- ``REPAIR_REQ`` with ``ACK`` if the module is running on its side, it has no ``TRAIN_REQ`` of its own
+  waiting or outstanding for that module, and its flit count is at most N - D (see below). It then
+  switches its transmit map on flit N. Otherwise ``REFUSE``.
+- ``START_REQ`` with ``ACK`` if the module is training on its side, it has no ``TRAIN_REQ`` of its own
+  waiting or outstanding for that module, and its flit count is at most N - D. It then sends data with
+  the map from flit N on. Otherwise ``REFUSE``.
+
+We answer a far ``TRAIN_REQ`` with ``TRAIN_ACK`` after stopping the module (``align_start``), and the
+far die keeps sending data on the module until our ``TRAIN_ACK`` reaches it. It stops training flits
+and a scheduled switch of that module whenever it sends or receives a ``TRAIN_ACK``.
+
+A die that has waited between 768 and 1,024 cycles for an answer (four ticks of a 256-cycle timer) gives
+the request up. A training request is then sent again, and a module whose repair or start was given up
+is retrained. In the protocol every answer arrives within a few dozen cycles, so the timeout only
+acts after the other die has lost the request in a reset.
+
+Deadline rule
+~~~~~~~~~~~~~
+
+A repair or start names a flit N at least ``REPAIR_LEAD`` flits after the current one (64 by default,
+never less than 32). The far die acknowledges only while its own flit count, the number of the flit
+whose beat 0 it is transmitting, is at most N - D, with D = 8 flits.
+
+D follows from the worst delivery and our load time. Our side is exact: let p_N be the cycle in which
+beat 0 of flit N is at ``phy_rx_data`` on the port's latest lane. An ``ACK`` whose first cycle with
+``sb_rx_valid`` and ``sb_rx_ready`` is cycle a is applied if a <= p_N - ``SYNC_DELAY`` - 3, and is late
+otherwise. ``SYNC_DELAY`` is the number of registers from the flit counter to the partition pins. The
+three cycles are our receive register, decode and action stages, and the partition needs
+``repair_load`` two cycles before the ``flit_sync`` of N.
+
+A far die built like ours presents an answer at our pins at most 6 cycles after its decision (answer
+slot, at most three other answers ahead, message register, skid buffer; the wire is within the cycle,
+445 ps each way). If it decides in cycle x while its count is at most N - D, its flit N - D + 1 has
+not begun, and beat 0 of flit N reaches our pins no earlier than x + 2D - 1. The answer is applied if
+x + 6 <= x + 2D - 1 - ``SYNC_DELAY`` - 3, that is 2D >= ``SYNC_DELAY`` + 10. D = 8 holds for a
+``SYNC_DELAY`` of up to 6. A far-die model that acts at our pins with its count taken at our pins
+presents the answer no later than p_N - 15, well before the limit.
+
+An acknowledgement binds both dies. We never cancel a repair or start once the request has left. A
+late ``ACK`` (a far die outside the protocol) is recorded as result 5 in ``REPAIR_STATUS`` and the
+module is retrained, which also retrains it on the far die.
+
+After a ``REFUSE`` of a start we send a new ``START_REQ`` with a new N at once. After a ``REFUSE`` of a
+repair we record result 3 and, with automatic repair, the lane ranking proposes again after the next
+window end.
+
+Queues and priorities
+~~~~~~~~~~~~~~~~~~~~~
+
+Every message that can arrive has a place reserved for its consequence, so the sequencer takes one
+message in every cycle and ``sb_rx_ready`` is low only in a core reset:
+
+- a far request needs our answer, and each module has one answer slot, free because the far die has
+  at most one outstanding request per module;
+- an answer frees a request slot.
+
+So the receive side is a single input register. The transmit side holds four answer slots and four
+request slots (one of each per module), a message register and a two-entry skid buffer at the pins.
+Answers go before requests, and within each class the lower module goes first. An answer therefore
+waits behind at most three others, which bounds its delivery as long as the far die keeps its ready
+high, which it must do by the same rule. Our request waits behind at most four answers and three
+requests.
+
+Requests that meet
+------------------
+
+The outcome for every meeting of requests on one module:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - meeting
+     - outcome
+   * - our ``REPAIR_REQ`` and a far ``TRAIN_REQ`` cross
+     - the far die refuses the repair (its own retrain is pending), we answer ``TRAIN_ACK`` and the
+       module retrains; ``REPAIR_STATUS`` shows 4 (dropped for a retrain)
+   * - the far die acknowledged our repair and then sends ``TRAIN_REQ``
+     - its ``ACK`` arrives first because answers go first; we load the map; the ``TRAIN_REQ`` then
+       stops the module, and the start after training sets the map explicitly
+   * - our ``START_REQ`` and a far ``TRAIN_REQ`` cross
+     - the far die refuses the start, we answer ``TRAIN_ACK`` and align again
+   * - our ``REPAIR_REQ`` or ``START_REQ`` still waits in its slot when a far ``TRAIN_REQ`` arrives
+     - the request is withdrawn unsent; otherwise our ``TRAIN_ACK`` could overtake it and the far die,
+       already training, would acknowledge a start that we no longer wait for
+   * - our ``TRAIN_REQ`` and a far ``TRAIN_REQ`` cross
+     - each die answers the other's request; the module trains once
+   * - a far ``TRAIN_REQ`` or a retrain command while link enable is clear
+     - the module is stopped (a ``TRAIN_ACK`` answers the far request) and stays down until link
+       enable is set
+   * - a register or automatic repair, or a retrain command, while a request of the module is
+       outstanding
+     - it waits until the answer has arrived; a retrain command is taken at once, stops the module,
+       and its ``TRAIN_REQ`` follows the answer
+   * - register repair command and automatic repair in one cycle
+     - the register command goes first
+   * - a repair command for a module that is not running
+     - taken and recorded as result 4 without a message
+   * - a repair command whose map is not ``skip0 < skip1 <= 17``
+     - taken and recorded as result 3 without a message
+   * - an ``ACK`` that arrives too late to load the map before flit N
+     - result 5, and the module is retrained
+
+Training
+--------
+
+At link-up, after a core reset with link enable set, and after a port retrain, every module is stopped
+with ``align_start`` and gets a ``TRAIN_REQ``. When all four training exchanges are complete, the flit
+counter measures the port as described in the interface's section on link training: the cycle in which
+the marker has been seen on all 72 lanes within ``DESKEW_DEPTH - 1`` cycles is the latest arrival, beat
+1 on lane 0 of module 0 gives the flit number, and the phase is set so that the next marker, 16 flits
+later, reaches the partition pins together with its ``flit_sync``. That ``flit_sync`` carries
+``align_point`` to every module. The upper 16 bits of the flit number restart at zero.
+
+A module that trains while another is aligned, starting or running is aligned alone to the running
+phase. After its training exchange, the flit counter skips the next flit whose number is a multiple of
+16 and sends ``align_point`` with the one after it, so at least 16 flits pass, which covers the far
+die's switch to training flits and the lane path. The partition checks beat 1 of the marker against the
+flit number, so a lane that picked a marker from the wrong flit fails.
+
+After ``align_done`` without a failed lane, the module is started by a start exchange: we send
+``START_REQ`` with the map that both dies last agreed for the module (the default (16, 17) after a core
+reset), and on its ``ACK`` we load that map for flit N while the partition is aligned. The partition
+starts delivering with flit N, and the far die sends data from flit N on. The start therefore sets the
+same map on both dies after every training, whatever happened before.
+
+After ``align_done`` with failed lanes, the module is retrained with a ``TRAIN_REQ`` whose mask is the
+failed lanes. After four failures in a row of one module while another module is starting or running,
+the whole port is retrained. When no module is aligned, starting or running, the next alignment is a
+port measurement.
+
+We never send ``align_point`` to a module while a map that we loaded into its partition can still take
+effect, that is until flit N of the last load is ``SYNC_DELAY + 1`` flits behind the flit counter,
+because the partition keeps a pending map through ``align_start``.
+
+A module whose PHY reports no lock (``phy_rx_ready`` low) is stopped and requests training only once
+the lock is back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LINK_STATUS`` state
+     - sequencer
+   * - down (0)
+     - after a core reset, during the quiet time, or stopped while link enable is clear
+   * - training (1)
+     - training exchange, alignment
+   * - starting (2)
+     - start exchange, waiting for flit N
+   * - running (3)
+     - the partition has applied the start map
+
+Resets
+------
+
+A core reset alone clears the sequencer, the flit counter and the sideband port. While it is asserted
+``sb_rx_ready`` is low, so the far die's messages wait at its transmitter. Our outstanding requests and
+owed answers are forgotten. After release every module is down for a quiet time of 1,024 cycles in which
+we send no request, only answers. Answers to requests made before the reset arrive in that
+time and are counted as unexpected. The quiet time is needed because a new request could otherwise
+reach the far die while it still holds its answer to the old one, with two answers owed for one
+module. A far request that we took just before the reset is lost, and the far die gives it up after
+its timeout. Then, with link enable set, the whole port is trained, and each start sets its map on
+both dies.
+
+A register reset alone does not touch the protocol. Link enable, automatic repair and the repair lead
+return to their defaults. Link enable only permits training: while it is clear a module that is down
+stays down, but running modules are not stopped, so traffic continues. A repair or retrain command that
+was waiting is withdrawn by the register port.
+
+A reset of the far die alone looks to us like lost requests and answers: our outstanding requests time
+out and their modules retrain, and its ``TRAIN_REQ`` messages take the modules down. Once no module is
+aligned or running, the next alignment measures the port again, which picks up the far die's new flit
+numbers.
+
+Partition timing that the protocol relies on
+--------------------------------------------
+
+- ``repair_load`` is at the partition pins at least two cycles before the ``flit_sync`` that names
+  flit N. ``repair_*``, ``align_start`` and ``flit_sync``/``align_point`` cross the same number of station
+  registers between the spine and the partition.
+- A ``repair_load`` while aligned makes the partition run from flit N. The sequencer never presents
+  ``align_start`` and ``repair_load`` to one module in the same cycle.
+
+Models
+------
+
+Both models are in ``model/murphi`` and run with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - model
+     - checks
+     - size
+     - result
+   * - ``sideband``
+     - both dies use the same map on every flit that we deliver, the sequencer and its partition agree,
+       answers match outstanding requests (any unexpected message is an error), no answer slot is
+       ever needed twice, no acknowledgement in the protocol is late, no loaded map misses its flit,
+       no queue overflows, no deadlock, and from every state every module can reach running
+     - 2,151,631 states
+     - no error, 90 s on two threads
+   * - ``repair_pipeline``
+     - cycle by cycle from the sequencer's decode stage through the stations and the partition's
+       input registers, pending register and mux, against the flit counter: every beat read out while
+       running uses the far die's map, a start runs from exactly flit N, and no pending map misses its
+       flit
+     - 24,851 states
+     - no error, 1 s
+
+The message model has two modules, message delay chosen freely up to one flit (``DELAY``), a load time
+of one flit, D = 2 and a lead of 2, so that a request that waited is refused. It includes the far
+die's ``TRAIN_REQ`` at any time, loss of lane lock, core resets of our die with the quiet time, and the
+far die's timeout. It leaves out the port measurement and the policy of port retrains (modules are
+aligned one at a time whenever the far die sends training flits), flit numbers other than their
+distance to N, register commands other than repairs, and resets of the far die. A run with ``DELAY``
+of 2 flits (16,557,602 states, 242 s, safety properties only) found no error either; with the liveness
+check it takes too long for ``make model``.
+
+The pipeline model has one module, four-bit flit numbers, one station register, and answers arriving
+in any cycle with N from one flit behind to four ahead. It checks with the partition keeping a pending
+map through ``align_start``, as the interface states. Runs with two and three stations and with a
+lead of six found no error.
+
+Counterexamples found while writing the models, and the changes that followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - change
+   * - a core reset while the far die still owes an answer; after release our new request for the
+       same module reaches the far die, which then owes two answers for one module
+     - quiet time after a core reset before any request
+   * - a repair is loaded, the module is retrained before flit N, and the new alignment comes before
+       the pending map's flit; the stale map takes effect while the partition is aligned and the
+       module runs on training flits
+     - no ``align_point`` while a loaded map can still take effect
+   * - the same hold released when the flit counter passed N, two cycles before the partition compared
+       N
+     - the hold lasts until N is ``SYNC_DELAY + 1`` flits behind the flit counter
+
+Checks that the models were seen to catch, with the rule that prevents each: an acknowledgement with
+D one flit short is late; without withdrawal of an unsent request, or without answer priority on the
+far die, a start is acknowledged after the module left alignment; a far die that keeps a scheduled
+switch through training breaks the map check; a margin of one flit instead of two in the decode stage
+misses flit N.
