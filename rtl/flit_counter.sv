@@ -12,8 +12,7 @@ module flit_counter #(
     input  logic        rst_n,
 
     input  logic [71:0] marker,
-    input  logic [15:0] marker_number,
-    input  logic        marker_number_valid,
+    input  logic [15:0] number_word,
 
     input  logic        measure,
     input  logic [3:0]  align_request,
@@ -99,10 +98,10 @@ module flit_counter #(
         end
     end
 
-    // the lane 0 number is there no later than the cycle before found_delayed
+    // beat 1 of module 0's lane 0 follows its marker word
     always_ff @(posedge clk_core) begin
-        if (measure & marker_number_valid) begin
-            beat1 <= marker_number;
+        if (measure & marker[0]) begin
+            beat1 <= number_word;
         end
     end
 

@@ -3,9 +3,7 @@ module lane_marker_detect (
     input  logic         clk_core,
     input  logic         rst_n,
     input  logic [287:0] lane_data,
-    output logic [17:0]  marker,
-    output logic [15:0]  marker_number,
-    output logic         marker_number_valid
+    output logic [17:0]  marker
 );
 
     localparam logic [15:0] MARKER_WORD = 16'hA5C3;
@@ -22,17 +20,8 @@ module lane_marker_detect (
     always_ff @(posedge clk_core) begin
         if (!rst_n) begin
             marker <= '0;
-            marker_number_valid <= 1'b0;
         end else begin
             marker <= match;
-            marker_number_valid <= marker[0];
-        end
-    end
-
-    // beat 1 of lane 0 follows its marker word
-    always_ff @(posedge clk_core) begin
-        if (marker[0]) begin
-            marker_number <= lane_data[15:0];
         end
     end
 
