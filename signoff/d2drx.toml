@@ -1,0 +1,44 @@
+# d2drx: the spine and top level, with four copies of rx_module
+include = "signoff/d2drx.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/d2drx/synth.v"
+def = "build/d2drx/final.def"
+gds = "build/d2drx/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/d2drx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/d2drx_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "rx_module"
+lef = "build/rx_module/rx_module.lef"
+gds = "build/rx_module/final.gds"
+lib = { slow = "build/rx_module/rx_module_slow.lib", typical = "build/rx_module/rx_module_typical.lib", fast = "build/rx_module/rx_module_fast.lib" }
+report = "build/signoff/rx_module/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous resets, each into its own synchronizer"
