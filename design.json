@@ -1,6 +1,7 @@
 {
   "top": "d2drx",
   "files": [
+    "rtl/d2drx_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/lane_deskew.sv",
     "rtl/spare_monitor.sv",

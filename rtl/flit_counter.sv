@@ -6,7 +6,7 @@
 module flit_counter #(
     parameter int STATION_DELAY = 1,   // registers from our outputs to the partition pins
     parameter int LANE_DELAY = 1,      // registers from the detectors' lane_data to the partition pins
-    parameter int DESKEW_DEPTH = 4
+    parameter int DESKEW_DEPTH = d2drx_pkg::DESKEW_DEPTH
 ) (
     input  logic        clk_core,
     input  logic        rst_n,

@@ -6,7 +6,7 @@
 // CRC compare into the payload output register.
 
 module rx_module #(
-  parameter int DESKEW_DEPTH = 4
+  parameter int DESKEW_DEPTH = d2drx_pkg::DESKEW_DEPTH
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
