@@ -12,7 +12,8 @@ PNR_HOOKS = $(CURDIR)/tools/pnr_hooks.tcl
 # simulation
 SIM = poppy sim
 
-# equivalence
+# equivalence: the reference is the RTL as written by synthesis, the check runs from a job file
+REFERENCE = gatesyn ref
 EQUIV = eqcheck --config
 
 export PNR_HOOKS
