@@ -18,9 +18,9 @@ set control_inputs [get_ports {rst_n align_start align_point flit_sync flit_numb
 set_input_delay {*}$core_clock -max [expr {0.50 * $core_period}] $control_inputs
 set_input_delay {*}$core_clock -min 0 $control_inputs
 
-# configuration, steady from the register domain, read without a register by the classifier
+# configuration, steady from the register domain; registered at the pins, so most of the cycle is outside
 set configuration_inputs [get_ports {cfg_*}]
-set_input_delay {*}$core_clock -max [expr {0.30 * $core_period}] $configuration_inputs
+set_input_delay {*}$core_clock -max [expr {0.70 * $core_period}] $configuration_inputs
 set_input_delay {*}$core_clock -min 0 $configuration_inputs
 
 set control_outputs [get_ports {align_done align_fail[*] repair_applied lane_grade[*] spare_candidate[*] window_end bus_ready bus_rvalid bus_rdata[*] bus_error bus_repoch}]

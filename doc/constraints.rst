@@ -9,6 +9,9 @@ and loads in fF, as the kit's libraries use them.
 
 Layout reads a third file per level (``*_flow.sdc``). It has the functional clocks but leaves
 ``scan_en`` free, so that hold on the scan chains is repaired together with the functional paths.
+At the top, ``scan_en`` gets two core cycles to the ``clk_core`` registers and partition pins in layout,
+because the top's share and the partition's share of one cycle would otherwise both be spent before the
+partition's scan flops. Sign-off times it in the shift mode, at 5 ns.
 
 Clocks
 ------
@@ -26,10 +29,12 @@ Clocks
      - output of the divider's clock buffer, divided by 2 from ``clk_core``
      - 1777.776 / (bypassed)
    * - ``clk_reg_out``
-     - port ``clk_reg_out``, a copy of the clock on that buffer
+     - port ``clk_reg_out``, a copy of the clock on that buffer (of ``clk_core`` in shift mode)
      - 1777.776 / 5000
 
-Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock. In shift mode ``test_mode`` is
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock. Every cell and net is derated by
+5% early and late, and the SRAMs by 10%, because their Liberty is typical only. The derates stand in the
+clock files, so layout, views and sign-off read the same ones. In shift mode ``test_mode`` is
 high, the divider is bypassed, and every flop of both levels runs on ``clk_core``.
 
 Top-level ports
@@ -75,9 +80,9 @@ of the spine to a partition pin is about 100 um (67 um up to the far pair's mid-
      - up to a buffer tree over the whole partition (``rst_n``), about 250 ps
      - 444 ps (50%)
    * - ``cfg_*``
-     - register and up to 100 um of wire, about 210 ps
-     - the classifier's threshold compares, about 550 ps
-     - 267 ps (30%)
+     - ``clk_reg`` register, its later clock, and up to 100 um of wire, about 400 ps
+     - port buffer to the input register, about 100 ps
+     - 622 ps (70%)
    * - status and register bus out
      - up to 100 um of wire and setup, about 190 ps
      - output register and port buffer, about 100 ps
@@ -87,13 +92,12 @@ of the spine to a partition pin is about 100 um (67 um up to the far pair's mid-
      - as the control signals
      - 444 ps (50%); ``scan_en`` 89 ps (10%) in layout
 
-Each side keeps at least 170 ps beyond its estimate, so neither level's repair depends on the other's,
-except for ``cfg_``. The lane and payload budgets equal the PHY's share at the top (356 ps is 40% of the
-period). ``rst_n`` and the ``cfg_`` inputs are not registered inside the partition. The ``cfg_`` inputs
-feed the classifier's compares directly, so the partition side takes most of the cycle, and the spine
-side keeps about 50 ps beyond its estimate.
-The ``cfg_`` inputs come from ``clk_reg`` registers, whose edges fall on ``clk_core`` rising edges, so
-they are timed as core-clock inputs. All minimum delays are 0, below the fast corner's clock-to-output
+Each side keeps at least 140 ps beyond its estimate, so neither level's repair depends on the other's.
+The lane and payload budgets equal the PHY's share at the top (356 ps is 40% of the period). Every
+input is registered at the partition's pins, ``rst_n`` too, so that its tree over the whole partition has
+a cycle of its own. The ``cfg_`` inputs come from ``clk_reg`` registers, whose edges fall on ``clk_core`` rising
+edges but one divider delay later, so they are timed as core-clock inputs and get the larger share
+outside. All minimum delays are 0, below the fast corner's clock-to-output
 of any launching register.
 
 The budgets count from the partition's own mean clock arrival. Whether the two sides meet is decided by

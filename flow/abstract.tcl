@@ -11,7 +11,6 @@ set ::views_without_driver 1
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-set_derates
 set_wire_values
 estimate_parasitics -global_routing
 run_hook route_timing

@@ -51,19 +51,6 @@ proc read_kit_lefs {} {
   foreach block $::block_names { read_lef [block_view $block lef] }
 }
 
-# Only SRAMs have a typical view alone, so they get the larger derate.
-proc set_derates {} {
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
-  foreach name $::sram_masters {
-    set cells [get_lib_cells -quiet */$name]
-    if {[llength $cells]} {
-      set_timing_derate -cell_delay -early 0.90 $cells
-      set_timing_derate -cell_delay -late 1.10 $cells
-    }
-  }
-}
-
 # Wire values of the kit, with clock nets taken on M5 as the tree is routed there.
 proc set_wire_values {} {
   source $::platform/setRC.tcl
@@ -72,7 +59,6 @@ proc set_wire_values {} {
 
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
-  set_derates
   set_wire_values
 }
 
@@ -90,7 +76,9 @@ proc load_checkpoint {stage} {
   run_hook after_load
 }
 
+# Cells that the stage added join the supply nets by the grid's rules before the checkpoint is saved.
 proc save_checkpoint {stage} {
+  global_connect
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
 }

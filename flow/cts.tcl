@@ -15,6 +15,18 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 
+# Clock pins that the settings name are also taken off while the tree is built, and hung on the clock
+# input's own net afterwards, ahead of the tree. The register clock's divider is one, so clk_reg's
+# tree starts one divider delay after the port.
+set early_pins {}
+foreach name [expr {[info exists early_clock_pins] ? $early_clock_pins : {}}] {
+  set inst [$block findInst [file dirname $name]]
+  if {$inst eq "NULL"} { error "early clock pin $name is not in the netlist" }
+  set clock_pin [$inst findITerm [file tail $name]]
+  lappend early_pins [list $clock_pin [$clock_pin getNet]]
+  $clock_pin disconnect
+}
+
 set cts_options {-root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_enable}
 run_hook cts_options
 clock_tree_synthesis {*}$cts_options
@@ -44,6 +56,11 @@ foreach item $sram_clocks {
     }
   }
   $clock_pin connect $nearest
+}
+
+foreach item $early_pins {
+  lassign $item clock_pin root_net
+  $clock_pin connect $root_net
 }
 
 # Port budgets now count from the tree's mean arrival.

@@ -14,6 +14,15 @@ set tap_halo 2.0
 
 # placement
 set place_density 0.60
+# The register clock's divider, its test mux and root buffer sit under the clk_core pin, and the
+# divider takes its clock from the port's own net, ahead of the tree, so clk_reg starts early.
+set clock_root_cells {
+  u_clock_reset_control.u_clock_divider.u_register
+  u_clock_reset_control.u_clock_mux.u_cell
+  u_clock_reset_control.u_clock_mux.u_select_inverter
+  u_clock_reset_control.u_clock_buffer.u_cell
+}
+set early_clock_pins {u_clock_reset_control.u_clock_divider.u_register/CLK}
 
 # scan: the spine's own chains; the divider's flop drives a clock and stays out of them
 set scan_chains 8

@@ -42,3 +42,36 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous resets, each into its own synchronizer"
+
+# test ports, a share of the period in either mode, as in constraints/d2drx_ports.sdc
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 50]
+
+# the budgets of the specification hold in the shift mode too
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+input_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "sb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.980]
+output_ns = [0.0, 0.980]

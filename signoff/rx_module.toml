@@ -28,3 +28,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# port budgets as shares of the clock period, as in constraints/rx_module_ports.sdc
+[[timing.port]]
+name = "lane_*"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "payload_*"
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0, 70]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
