@@ -477,8 +477,7 @@ Partition ports
 ---------------
 
 Every signal pin of ``rx_module`` is on its spine edge. All inputs are registered inside the partition
-before use except ``clk_core``, ``rst_n``, ``scan_in`` and ``scan_en``, and all outputs leave from a
-register.
+before use except ``clk_core``, ``scan_in`` and ``scan_en``, and all outputs leave from a register.
 
 .. list-table::
    :header-rows: 1

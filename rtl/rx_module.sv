@@ -54,6 +54,15 @@ module rx_module #(
   output logic [7:0]   scan_out
 );
 
+  // reset register
+  // The reset comes straight from a register in the spine, but it reaches every flop here, so it is
+  // registered again at the pin and its tree gets a whole cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_n;
+  end
+
   // input registers
   logic [287:0] lane_words;
   logic [16:0]  flit_number_in;
@@ -96,7 +105,7 @@ module rx_module #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lane_ready_in <= 1'b0;
       flit_sync_in <= 1'b0;
       align_start_in <= 1'b0;
@@ -124,7 +133,7 @@ module rx_module #(
     .DEPTH(DESKEW_DEPTH)
   ) u_lane_deskew (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .lane_words    (lane_words),
     .align_start   (align_start_in),
@@ -145,7 +154,7 @@ module rx_module #(
 
   repair_mux u_repair_mux (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .physical_words(physical_words),
     .flit_sync     (flit_sync_in),
     .flit_number   (flit_number_in[15:0]),
@@ -174,7 +183,7 @@ module rx_module #(
 
   flit_assembler u_flit_assembler (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .logical_words  (logical_words),
     .flit_sync      (flit_sync_in),
@@ -203,7 +212,7 @@ module rx_module #(
 
   spare_monitor u_spare_monitor (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .physical_words(physical_words),
     .map_in_force  (map_in_force),
@@ -222,7 +231,7 @@ module rx_module #(
 
   decode_control u_decode_control (
     .clk             (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .flush           (flush),
     .flit_valid      (flit_valid),
@@ -265,7 +274,7 @@ module rx_module #(
 
   flit_crc u_flit_crc (
     .clk                 (clk_core),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .flush               (flush),
     .valid               (corrected_valid),
@@ -301,7 +310,7 @@ module rx_module #(
 
   error_counters u_error_counters (
     .clk_core             (clk_core),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .result_valid         (payload_valid),
     .result_map           (result_map),
     .result_corrected     (result_corrected),
@@ -334,7 +343,7 @@ module rx_module #(
 
   event_logger u_event_logger (
     .clk_core        (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .result_valid    (payload_valid),
     .result_flit     (result_flit),
     .result_corrected(result_corrected),
@@ -353,7 +362,7 @@ module rx_module #(
 
   lane_classifier u_lane_classifier (
     .clk_core           (clk_core),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .window_end         (window_end),
     .window_map         (window_map),
     .lane_counts        (lane_counts),
@@ -367,7 +376,7 @@ module rx_module #(
 
   module_registers u_module_registers (
     .clk_core             (clk_core),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .bus_valid            (bus_valid_in),
     .bus_addr             (bus_addr_in),
     .bus_epoch            (bus_epoch_in),
