@@ -112,6 +112,13 @@ $(BUILD)/$(1)/inputs/gds: $(BUILD)/$(1)/final.odb flow/def2gds.py $($(1)_GDS) FO
 $(1)-check: $(BUILD)/$(1)/place.odb
 	DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) SETTINGS=$(CURDIR)/flow/$(1).tcl BLOCKS="$($(1)_BLOCKS)" \
 	  FLOW_SDC=$(CURDIR)/constraints/$(1)_flow.sdc $(PNR) scripts/check_floorplan.tcl
+
+# The same check on settings that break it must fail.
+$(1)-check-selftest: $(BUILD)/$(1)/place.odb
+	@if DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) SETTINGS=$(CURDIR)/tests/cases/$(1)_bad_settings.tcl BLOCKS="$($(1)_BLOCKS)" \
+	  FLOW_SDC=$(CURDIR)/constraints/$(1)_flow.sdc $(PNR) scripts/check_floorplan.tcl > $(BUILD)/$(1)/reports/check_selftest.log 2>&1; \
+	  then echo "floorplan check passed on bad settings"; exit 1; \
+	  else grep -c '^FAIL' $(BUILD)/$(1)/reports/check_selftest.log | sed 's/^/floorplan check failed on bad settings: /; s/$$/ items/'; fi
 endef
 $(foreach name,rx_module d2drx,$(eval $(call level,$(name))))
 
@@ -179,6 +186,31 @@ early: $(BUILD)/$(CI_LEVEL)/place_global.odb $(BUILD)/d2drx/synth.v
 signoff_out = $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(1))
 
 include tools/equivalence.mk
+include model/model.mk
+include model/murphi/murphi.mk
+
+# Sign-off's function checks of both levels: lock, design and bench (mutants and coverage join them
+# as the bench allows).
+FUNCTION_CHECKS ?= lock,design,bench
+.PHONY: function
+function:
+	@status=0; \
+	for level in rx_module d2drx; do \
+	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$$level.function || status=1; \
+	done; exit $$status
+
+# The whole CI: each step runs, and the summary line counts them.
+CI_STEPS := model-selftest function ci-flow ci-flow-selftest $(CI_LEVEL)-equivalence $(CI_LEVEL)-check \
+  $(CI_LEVEL)-check-selftest early
+.PHONY: ci-all
+ci-all:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/rx_module $(BUILD)/d2drx

@@ -43,7 +43,9 @@ set_input_delay -clock clk_core 0 $resets
 set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
-# The ready outputs of the register port fall at once when a reset asserts, through the synchronizer's
-# asynchronous pin. That path keeps the same one cycle, on top of the port's output budget, which the
-# bound counts in.
+# The ready and valid outputs fall at once when a reset asserts, through the synchronizer's
+# asynchronous pin, and the reset pins sit on the north edge while the sideband pins sit on the south.
+# The interface promises that a reset stops every transfer from the second core edge after it asserts,
+# so these paths get two core cycles, and the register port's its own output budget beyond one.
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from $resets -to [get_ports {sb_rx_ready fab_valid[*]}]
 set_max_delay -ignore_clock_latency [expr {$core_period + 980}] -from $resets -to $register_outputs

@@ -468,8 +468,9 @@ traffic continues. The AXI ready outputs are low while it is asserted. A respons
 access made before the reset is dropped. The thresholds and window length in force change to their
 defaults, so the next window end grades against them.
 
-Every ready output is forced low by its reset synchronizer's output, which asserts at once, so no
-transfer is taken on the edge on which a reset asserts. The clock divider is held only while both
+Every ready output, and every ``fab_valid`` bit, is forced low by its reset synchronizer's output,
+which asserts at once. The path from a reset pin to these outputs is timed to two core cycles, so no
+transfer is taken on any core edge that comes two cycles or more after a reset asserts. The clock divider is held only while both
 resets are asserted. ``rst_core_n`` must be released first and ``rst_reg_n`` at least four
 ``clk_reg_out`` cycles later.
 
