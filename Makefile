@@ -189,6 +189,14 @@ include tools/equivalence.mk
 include model/model.mk
 include model/murphi/murphi.mk
 
+# A picture of a level's layout with its cells coloured by unit: make picture LEVEL=rx_module STAGE=place
+LEVEL ?= rx_module
+STAGE ?= final
+.PHONY: picture
+picture:
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/$(LEVEL)/$(STAGE).def \
+	  -rd lefs="$(if $(filter d2drx,$(LEVEL)),$(BUILD)/rx_module/rx_module.lef)" -rd out=$(BUILD)/$(LEVEL)/$(STAGE).png -rd width=450
+
 # Sign-off's function checks of both levels: lock, design and bench (mutants and coverage join them
 # as the bench allows).
 FUNCTION_CHECKS ?= lock,design,bench
