@@ -1,0 +1,72 @@
+Runs
+====
+
+One row for each layout run that decided something. Timing is the flow's own at the slow corner
+(setup) and the fast corner (hold), in ps, on ideal clocks at placement and propagated clocks after the
+tree; overflow is global routing's count of gcell edges over capacity; DRC is the router's count.
+Sign-off's own figures are in the records where it ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 8 8 10 8 8 6 14 20
+
+   * - run
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synthesis, depth 3, 4, 7, 8
+     - rx_module
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 21,251 / 21,945 / 23,669 / 24,396 cells
+     - ``2026-12-22-deskew-depth.rst``
+   * - depth 4, first layout
+     - rx_module
+     - route
+     - +40.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 28,995 instances
+     - ``2026-12-22-deskew-depth.rst``
+   * - depth 7, reset from the pin
+     - rx_module
+     - route
+     - +44.2 (place -323.5)
+     - 0 (place -51,561)
+     - +7.7
+     - 0
+     - 0
+     - 31,287 instances
+     - ``2026-12-22-rx_module-reset-and-repair.rst``
+   * - depth 7, reset registered
+     - rx_module
+     - route
+     - +32.2 (place -126.5)
+     - 0 (place -14,070)
+     - +8.1
+     - 0
+     - 0
+     - 31,030 instances
+     - ``2026-12-22-rx_module-reset-and-repair.rst``
+   * - setup repair at placement
+     - rx_module
+     - place
+     - +28.0
+     - 0
+     - +1.1
+     -
+     -
+     - 26,647 instances, 50.1%
+     - ``2026-12-22-rx_module-reset-and-repair.rst``, picture ``2026-12-22-rx_module-place.png``
