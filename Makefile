@@ -188,6 +188,17 @@ signoff_out = $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(1))
 include tools/equivalence.mk
 include model/model.mk
 include model/murphi/murphi.mk
+include scripts/checks.mk
+include tools/reset_check.mk
+
+# Every level from its sources to GDS, the sign-off command on each, then the project's own checks.
+.PHONY: signoff
+signoff: rx_module d2drx
+	@status=0; \
+	signoff run signoff/rx_module.toml -j $(THREADS) || status=1; \
+	signoff run signoff/d2drx.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks reset-check || status=1; \
+	exit $$status
 
 # A picture of a level's layout with its cells coloured by unit: make picture LEVEL=rx_module STAGE=place
 LEVEL ?= rx_module
@@ -208,7 +219,7 @@ function:
 	done; exit $$status
 
 # The whole CI: each step runs, and the summary line counts them.
-CI_STEPS := model-selftest function ci-flow ci-flow-selftest $(CI_LEVEL)-equivalence $(CI_LEVEL)-check \
+CI_STEPS := model-selftest reset-check reset-check-selftest function ci-flow ci-flow-selftest $(CI_LEVEL)-equivalence $(CI_LEVEL)-check \
   $(CI_LEVEL)-check-selftest early
 .PHONY: ci-all
 ci-all:
