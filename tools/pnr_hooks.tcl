@@ -4,10 +4,12 @@ proc hook_after_load {} {
   set_effort normal
 }
 
-# The tree builder spends skew on timing unless it is bounded.
+# The tree builder spends skew on timing unless it is bounded. Sign-off holds clock pins to 60 ps of
+# slew at the typical corner, and the tree is built at the slow one, where slews run about 40% longer:
+# 28 leaf pins reached 65 ps at typical with the libraries' own limit, so the leaves aim at 70 ps slow.
 proc hook_cts_options {} {
   upvar #0 cts_options options
-  lappend options -max_skew 30
+  lappend options -max_skew 30 -max_sink_slew 70
 }
 
 # Routed timing from the router's own extraction in place of the global-route estimate.
