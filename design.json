@@ -61,17 +61,24 @@
       "tb/flit_code_pkg.sv",
       "tb/axi_lite_master.sv",
       "tb/far_die_transmitter.sv",
+      "tb/far_die_sideband.sv",
       "tb/fabric_monitor.sv",
       "tb/error_scoreboard.sv",
       "tb/d2drx_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=repair",
+      "+test=retrain",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=skew +phase=0",
+      "+test=skew +phase=1",
+      "+test=cross"
     ]
   },
   "spec": "doc/specification.rst",
