@@ -397,9 +397,9 @@ Counting runs while the module is running. For each flit:
   uncorrectable count instead;
 - an uncorrectable codeword adds 1 to the module's uncorrectable-codeword count;
 - a CRC failure adds 1 to the module's CRC-failure count;
-- on each lane that the map skips, the spare monitor's byte errors add to the corrected count. They are
-  counted a few cycles ahead of the decoded flit's own results, so at a window end the spare errors of
-  the window's last flit can fall into that window while its symbols fall into the next.
+- on each lane that the map skips, the spare monitor's byte errors add to the corrected count. They reach
+  the counters two flits ahead of the decoded results, so the spare errors of flit n count in the window
+  that holds flit n - 2.
 
 Counts saturate (corrected 8 bits, uncorrectable 4 bits, module counts 14 bits). A window lasts
 ``2^(k+4)`` running flits. On the last flit of a window the counters' values, without that flit's

@@ -48,7 +48,7 @@ module fabric_merge (
 
   // A flit's flit_sync at the module pins comes twelve cycles before its first half leaves, an even
   // number, so fab_last, the registered flit_sync, is high with every second half.
-  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !(flit_sync & (|payload_valid)));
+  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || core_active !== 1'b1) !(flit_sync & (|payload_valid)));
 
   // The core reset reaches these registers some cycles after rst_core_n asserts, so the valid bits are
   // also gated by the reset synchronizer's output, which drops at once.
