@@ -243,8 +243,19 @@ cycle, they are served alternately, starting with the write after each reset. ``
    * - any access to a module window, or to a core-side register, while the core is in reset, or one
        that was in flight when the core reset asserted
      - SLVERR (2)
-   * - unmapped address
+   * - unmapped address, or a word of a module window that the module does not map
      - DECERR (3)
+   * - write to a mapped word of a module window
+     - OKAY, no effect (module windows are read-only)
+
+A repair or retrain command is taken by the sequencer some cycles after it is written. A write of ``go``
+while a repair command is still pending has no effect, and a write of 0 does not cancel one. A core reset
+drops pending commands: ``go`` and the retrain bits then read 0. Clearing link enable stops new training
+only; running modules keep running, so that a register reset, which clears it, leaves traffic alone. To
+take a module down, clear link enable and write its bit to ``RETRAIN_COMMAND``.
+
+While ``rst_reg_n`` is asserted the AXI ready and valid outputs and ``reg_irq`` are low, a response that
+was in flight is lost, and interrupt events are not recorded.
 
 Spine registers
 ~~~~~~~~~~~~~~~
