@@ -48,5 +48,9 @@ Excerpt of the verdict::
 The flow's own routed figure (+32.2 ps) was 2.8 ps above sign-off's setup slack on extracted parasitics.
 The one failure is the clock slew at the typical corner on 28 leaf pins. The tree is built at the slow
 corner with the libraries' own slew limit, and the typical corner's limit of 60 ps is tighter than that.
-The tree's leaves now aim at 70 ps at the slow corner (``tools/pnr_hooks.tcl``); the rerun is recorded in
-the runs table.
+The tree's leaves now aim at 70 ps at the slow corner (``tools/pnr_hooks.tcl``). In the rerun from the
+clock tree on, ``signoff run signoff/rx_module.toml --only clocks,slack`` gave::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   figures: period_ns=0.88889 setup_slack_ns=0.042421 hold_slack_ns=0.007026

@@ -70,3 +70,13 @@ Sign-off's own figures are in the records where it ran.
      -
      - 26,647 instances, 50.1%
      - ``2026-12-22-rx_module-reset-and-repair.rst``, picture ``2026-12-22-rx_module-place.png``
+   * - clock leaves aimed at 70 ps slew (slow)
+     - rx_module
+     - route, sign-off timing
+     - +38.6 (sign-off +42.4)
+     - 0
+     - +7.2 (sign-off +7.0)
+     - 0
+     - 0
+     - 30,696 instances
+     - ``2026-12-22-rx_module-signoff-timing.rst``
