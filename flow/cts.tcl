@@ -11,7 +11,16 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pin [$inst findITerm clk]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  lappend sram_clocks [list $clock_pin [$clock_pin getNet]]
+  set root_net [$clock_pin getNet]
+  lappend sram_clocks [list $clock_pin $root_net]
+  if {![info exists sram_sibling_flops([$root_net getName])]} {
+    set sram_sibling_flops([$root_net getName]) [dict create]
+    foreach iterm [$root_net getITerms] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        dict set sram_sibling_flops([$root_net getName]) [[$iterm getInst] getName] 1
+      }
+    }
+  }
   $clock_pin disconnect
 }
 
@@ -31,18 +40,20 @@ set cts_options {-root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8
 run_hook cts_options
 clock_tree_synthesis {*}$cts_options
 
-# Each SRAM takes the leaf net whose driver is nearest to it.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { dict set leaves [$net getName] [list $net [$iterm getInst]] }
-  }
-}
+# Each SRAM takes the nearest leaf net of its own clock. Only flops that shared the SRAM's net before the
+# tree are candidates: a leaf behind a clock gate would gate the SRAM's clock too.
 foreach item $sram_clocks {
   lassign $item clock_pin root_net
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![dict exists $sram_sibling_flops([$root_net getName]) [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set leaves [$net getName] [list $net [$iterm getInst]] }
+    }
+  }
   set box [[$clock_pin getInst] getBBox]
   set nearest $root_net
   set best 1e18
@@ -63,14 +74,112 @@ foreach item $early_pins {
   $clock_pin connect $root_net
 }
 
-# Port budgets now count from the tree's mean arrival.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Trees against each other
+# The tree builder balances each clock on its own, and a partition by the insertion delay of its
+# latest register. Sinks that the settings name are delayed by a chain of clock buffers until their
+# registers meet the spine's clk_core registers on average at the slow corner: clk_reg's tree, which
+# hangs behind the divider ahead of clk_core's tree, and each partition by the mean of its view's
+# earliest and latest insertion delay. Both corners are reported.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk_core arrival at $pin" }
+  expr {($early + $late) / 2.0}
+}
+
+# the view's earliest and latest insertion delay of a rising edge, at its smallest input slew
+proc view_insertion {block_name corner} {
+  if {![info exists ::insertion($block_name,$corner)]} {
+    set in [open [block_view $block_name lib $corner]]
+    set text [read $in]
+    close $in
+    set first_values [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;[^"]*"([-0-9.]+)} $text]
+    set values [lmap {match value} $first_values { set value }]
+    if {[llength $values] != 2} { error "no insertion delay in the $corner view of $block_name" }
+    set ::insertion($block_name,$corner) [expr {[tcl::mathop::+ {*}$values] / 2.0}]
+  }
+  return $::insertion($block_name,$corner)
+}
+
+# one clock buffer more in front of a load pin, or behind a driver pin
+proc delay_clock {pin side name} {
+  set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  if {$side eq "load"} {
+    set cell [insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins $pin] -location $location \
+      -buffer_name ${name}_delay -net_name ${name}_delay]
+  } else {
+    set cell [insert_buffer -buffer_cell $::clock_delay_cell -net [get_nets -of_objects [get_pins $pin]] -location $location \
+      -buffer_name ${name}_delay -net_name ${name}_delay]
+  }
+  set_dont_touch $cell
+  estimate_parasitics -placement
+}
+
+# Buffers go in until the gap is under half a buffer's delay. A partition takes no buffer that would
+# cost the paths that it launches their setup slack, as its outputs that run across the whole spine to
+# the north pins (scan_out of the near pair) would lose it.
+proc worst_launch_slack {cell} {
+  set paths [find_timing_paths -path_delay max -from [get_cells $cell]]
+  if {![llength $paths]} { return 1e9 }
+  sta::time_sta_ui [[lindex $paths 0] slack]
+}
+
+proc close_clock_gap {name pin side measure {launcher ""}} {
+  set target [mean_clock_arrival clk_core slow]
+  set before [{*}$measure slow]
+  set gap [expr {$target - $before}]
+  set floor [expr {$launcher eq "" ? -1e9 : min(0.0, [worst_launch_slack $launcher])}]
+  set count 0
+  set stop ""
+  while {$gap > $::clock_buffer_step / 2 && $count < 20} {
+    if {$launcher ne "" && [worst_launch_slack $launcher] - $::clock_buffer_step < $floor} {
+      set stop ", stopped by the setup slack of its outputs"
+      break
+    }
+    delay_clock $pin $side $name
+    incr count
+    set ::clock_buffer_step [expr {([{*}$measure slow] - $before) / $count}]
+    set gap [expr {$target - [{*}$measure slow]}]
+  }
+  set fast_gap [expr {[mean_clock_arrival clk_core fast] - [{*}$measure fast]}]
+  puts [format "CLOCK BALANCE: %s %d buffers, %.1f ps before clk_core's registers at the slow corner (was %.1f), %.1f at the fast%s" \
+    $name $count $gap [expr {$target - $before}] $fast_gap $stop]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer_step 0.0
+read_constraints
+estimate_parasitics -placement
+if {[info exists delayed_clocks]} {
+  dict for {clock pin} $delayed_clocks {
+    close_clock_gap $clock $pin driver [list mean_clock_arrival $clock]
+  }
+}
+if {[info exists delayed_partitions] && $delayed_partitions} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $block_names} continue
+    set pin [$inst getName]/$partition_clock_pin
+    set master [[$inst getMaster] getName]
+    close_clock_gap [$inst getName] $pin load [list apply {{pin master corner} {
+      expr {[clock_arrival $pin $corner] + [view_insertion $master $corner]}
+    }} $pin $master] [$inst getName]
+  }
+}
+
+# Port budgets now count from the tree's mean arrival.
 read_constraints
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 10
+# Where the settings name delay cells, hold repair may use them, so that one cell does the work of a
+# chain of buffers. The kit's hold buffers are barred for layout with the other cells below one drive.
+if {[info exists hold_delay_cells]} { unset_dont_use [get_lib_cells $hold_delay_cells] }
 repair_timing -hold -hold_margin 10
+if {[info exists hold_delay_cells]} { set_dont_use [get_lib_cells $hold_delay_cells] }
 detailed_placement
 check_placement -verbose
 

@@ -12,6 +12,22 @@ set pin_layers {M5 M7}
 set tap_distance 25
 set tap_halo 2.0
 
+# fences
+# The sideband port sits at its pins in the middle of the south edge, where sb_tx_ready enables all of
+# its transmit registers within the sideband's input budget. The core reset synchronizer and its
+# pipeline sit in the middle of the spine, half way between sb_rx_ready at the south and the fab_valid
+# bits at the north, which the synchronizer's output gates, and level with the partitions' reset pins.
+# A fence is sized at fence_density over the cells it takes before the scan swap, and stops
+# fence_edge_gap short of the core's edge. The fabric output register has no fence: with only its
+# multiplexers fenced, its 877 registers piled up at the fence's edge and 7% of the die asked for more
+# than the router's comfortable share of tracks, against 1% without.
+set fence_density 0.45
+set fence_edge_gap 3.0
+set fences {
+  sideband_port {place pins pins {sb_*} cells {u_sideband_port.*}}
+  core_reset {place middle cells {u_clock_reset_control.u_core_reset_sync.* u_clock_reset_control.core_* u_clock_reset_control.partition_reset_n*}}
+}
+
 # placement
 set place_density 0.60
 # The register clock's divider, its test mux and root buffer sit under the clk_core pin, and the
@@ -23,6 +39,20 @@ set clock_root_cells {
   u_clock_reset_control.u_clock_buffer.u_cell
 }
 set early_clock_pins {u_clock_reset_control.u_clock_divider.u_register/CLK}
+
+# clock tree
+# Sinks that the tree builder leaves early get clock buffers in front until their registers meet
+# clk_core's spine registers on average: clk_reg's whole tree behind the output of its root buffer,
+# clk_reg_out included, and each partition at its clock pin.
+set delayed_clocks {clk_reg u_clock_reset_control.u_clock_buffer.u_cell/Y}
+set delayed_partitions 1
+set partition_clock_pin clk_core
+set clock_delay_cell BUFx4_ASAP7_75t_R
+
+# The PHY and sideband inputs have no minimum delay against the mean clock arrival, and the early and
+# late derates on about 450 ps of clock tree take 45 ps of hold from each of their 1,187 paths. Hold
+# repair may use the kit's delay cells, which do the work of about two buffers each.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 
 # scan: the spine's own chains; the divider's flop drives a clock and stays out of them
 set scan_chains 8

@@ -98,6 +98,102 @@ set controls [concat [port_names {fab_valid[*]}] [port_names fab_last] [port_nam
 set test [concat [port_names {rst_*}] [port_names clk_reg_out] [port_names {scan_*}] [port_names test_mode]]
 place_edge [concat [slot_pins 2] [slot_pins 0] $controls clk_core $test [slot_pins 1] [slot_pins 3]] north
 
+# fences
+# A unit that talks to one stretch of the edge, or to both ends of the spine at once, is fenced with
+# the cells that feed only its registers. The scan swap makes every scan register anew after this step,
+# which takes the register out of its fence, but its input cells stay fenced and hold it beside them.
+# The fence leaves the rows at the edge to the port buffers.
+proc fence_members {patterns} {
+  set registers {}
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend registers $inst
+        break
+      }
+    }
+  }
+  set members $registers
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set cell [$driver getInst]
+        if {[[$cell getMaster] isBlock] || [lsearch -exact $members $cell] >= 0} continue
+        set feeds_others 0
+        foreach output [$cell getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          if {[llength [[$output getNet] getBTerms]]} { set feeds_others 1 }
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [lsearch -exact $registers [$load getInst]] < 0} { set feeds_others 1 }
+          }
+        }
+        if {!$feeds_others} { lappend members $cell }
+      }
+    }
+  }
+  return [list $registers $members]
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+set core [$block getCoreArea]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+dict for {name fence} $fences {
+  lassign [fence_members [dict get $fence cells]] registers members
+  if {![llength $registers]} { error "fence $name: no register matches [dict get $fence cells]" }
+  set area [expr {[cell_area $members] / $fence_density}]
+
+  # The fence is square, beside its pins or in the spine's middle.
+  switch [dict get $fence place] {
+    pins {
+      set pin_x {}
+      set pin_y {}
+      foreach port [get_ports [dict get $fence pins]] {
+        set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+        lappend pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend pin_y [microns [$box yMin]]
+      }
+      set side [expr {sqrt($area)}]
+      set middle [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+      set x0 [expr {$middle - $side / 2}]
+      set x1 [expr {$middle + $side / 2}]
+      if {[tcl::mathfunc::min {*}$pin_y] < $core_bottom} {
+        set y0 [expr {$core_bottom + $fence_edge_gap}]
+        set y1 [expr {$y0 + $side}]
+      } else {
+        set y1 [expr {$core_top - $fence_edge_gap}]
+        set y0 [expr {$y1 - $side}]
+      }
+    }
+    middle {
+      set side [expr {max(sqrt($area), 4.0)}]
+      set x0 [expr {($spine_west + $spine_east - $side) / 2}]
+      set x1 [expr {$x0 + $side}]
+      set y0 [expr {($core_bottom + $core_top - $side) / 2}]
+      set y1 [expr {$y0 + $side}]
+    }
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+  puts [format "FENCE: %s, %d registers and %d cells in %.1f to %.1f by %.1f to %.1f um" \
+    $name [llength $registers] [expr {[llength $members] - [llength $registers]}] $x0 $x1 $y0 $y1]
+}
+
 # taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $tap_halo -halo_width_y $tap_halo

@@ -80,3 +80,33 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 30,696 instances
      - ``2026-12-22-rx_module-signoff-timing.rst``
+   * - top as found
+     - d2drx
+     - place, tree
+     - +36.2 (place -154.3), tree +3.2
+     - 0 (place -19,923)
+     - -14.8, hold repair at its limit of 4,887 buffers
+     -
+     -
+     - 24,251 placed, 29,326 after the tree
+     - ``2026-12-22-top-place-fences.rst``, ``2026-12-22-top-clock-balance.rst``
+   * - top with fences, clocks balanced, delay cells for hold
+     - d2drx
+     - place, tree
+     - +24.7 (place -142.8), tree +3.5
+     - 0 (place -8,850)
+     - +10.2, 2,677 hold cells
+     -
+     -
+     - 24,408 placed, 27,277 after the tree, 76.8%
+     - ``2026-12-22-top-clock-balance.rst``, picture ``2026-12-22-top-place-fences.png``
+   * - the same after the partition's views were rebuilt
+     - d2drx
+     - place, tree
+     - +8.2 (place -213.2), tree -10.1
+     - 0 (place -17,343), tree -24.3
+     - +10.0, 1,901 hold cells
+     -
+     -
+     - 24,073 placed, 26,231 after the tree, 76.7%
+     - ``2026-12-22-top-clock-balance.rst``
