@@ -8,7 +8,8 @@ include tools/tools.mk
 endif
 PARTITION_LEF := $(BUILD)/rx_module/rx_module.lef
 
-.PHONY: checks checks-selftest scan-shift scan-shift-selftest layout-targets layout-targets-selftest clock-report
+.PHONY: checks checks-selftest scan-shift scan-shift-selftest layout-targets layout-targets-selftest clock-report \
+  flat-timing flat-timing-selftest
 checks: scan-shift layout-targets clock-report
 checks-selftest: scan-shift-selftest layout-targets-selftest
 
@@ -65,3 +66,56 @@ layout-targets-selftest:
 	$(call expect_fail,DESIGN=rx_module BUILD_DIR=$(abspath $(BUILD))/rx_module DEF=$(abspath $(BUILD))/rx_module/place.def \
 	  $(PNR) scripts/clock_report.tcl,$(SELFTEST)/clock.log,^FAIL clk_core,clock report fails on the placement before the tree); \
 	exit $$failed
+
+# Flat timing of both levels
+# Each level's netlist and parasitics come from its sign-off output folder, or else are written from the
+# flow's layout at FLAT_*_STAGE (extracted when it is routed, estimated from the placement before). Each
+# mode and corner is then timed in a session of its own.
+FLAT_BUILD ?= $(CHECKS_BUILD)/flat_timing
+FLAT_TOP ?= $(BUILD)/signoff/d2drx
+FLAT_PARTITION ?= $(BUILD)/signoff/rx_module
+FLAT_TOP_STAGE ?= final
+FLAT_PARTITION_STAGE ?= final
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+
+# Sets the shell variable $(5) to the folder that holds level $(1)'s netlist and parasitics.
+flat_level = if [ -f $(2)/layout/final.v ] && [ -f $(2)/parasitics/SS.spef ] && [ -f $(2)/parasitics/FF.spef ]; then \
+    echo "flat timing: $(1) from its sign-off output in $(2)"; $(5)=$(abspath $(2)); \
+  else \
+    echo "flat timing: no sign-off output of $(1) in $(2), so netlist and parasitics come from $(BUILD)/$(1)/$(3).def"; \
+    STEP=parasitics DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) BLOCKS="$(4)" LAYOUT=$(abspath $(BUILD))/$(1)/$(3).def \
+      OUT=$(abspath $(FLAT_BUILD))/$(1) $(PNR) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(1)_parasitics.log 2>&1 \
+      || { tail -3 $(FLAT_BUILD)/$(1)_parasitics.log; exit 1; }; \
+    $(5)=$(abspath $(FLAT_BUILD))/$(1); \
+  fi
+
+flat_inputs = mkdir -p $(FLAT_BUILD); \
+  $(call flat_level,d2drx,$(FLAT_TOP),$(FLAT_TOP_STAGE),rx_module,top_dir); \
+  $(call flat_level,rx_module,$(FLAT_PARTITION),$(FLAT_PARTITION_STAGE),,partition_dir)
+
+# One session: mode $(1), corner $(2), reports into $(3), and a core period in ps for a bad input as $(4).
+flat_session = mkdir -p $(3); \
+  MODE=$(1) CORNER=$(2) DESIGN=d2drx BUILD_DIR=$(abspath $(FLAT_BUILD)) TOP_DIR=$$top_dir PARTITION_DIR=$$partition_dir \
+    REPORT_DIR=$(abspath $(3)) CORE_PERIOD_PS=$(4) $(PNR) scripts/flat_timing.tcl > $(3)/flat_$(1)_$(2).log 2>&1; \
+  result=$$?; grep '^FLAT' $(3)/flat_$(1)_$(2).log || echo "FLAT $(1) $(2): no result, see $(3)/flat_$(1)_$(2).log"; \
+  [ $$result -eq 0 ]
+
+flat-timing:
+	@$(call flat_inputs); status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    ( $(call flat_session,$${mode},$${corner},$(FLAT_BUILD)/reports,) ) || status=1; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FLAT TIMING: FAIL"; exit 1; fi; echo "FLAT TIMING: PASS"
+
+# The functional run at the slow corner with clk_core 189 ps shorter must fail, and the paths inside
+# the partitions, which meet alone, must fail with it, so the tighter clock is seen to reach them.
+FLAT_SELFTEST_PERIOD ?= 700
+flat-timing-selftest:
+	@$(call flat_inputs); \
+	( $(call flat_session,func,slow,$(FLAT_BUILD)/selftest,$(FLAT_SELFTEST_PERIOD)) ) > /dev/null; result=$$?; \
+	if [ $$result -ne 0 ] && grep -Eq '^  inside +setup +-' $(FLAT_BUILD)/selftest/flat_func_slow.txt; then \
+	  echo "pass: flat timing fails with clk_core at $(FLAT_SELFTEST_PERIOD) ps"; \
+	else echo "fail: flat timing with clk_core at $(FLAT_SELFTEST_PERIOD) ps (exit $$result)"; exit 1; fi

@@ -1,0 +1,267 @@
+# Flat timing of d2drx with its four partitions, one mode and one corner a session
+source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
+
+set step [expr {[info exists ::env(STEP)] ? $::env(STEP) : "timing"}]
+set spef_names {slow SS fast FF}
+
+# The only cells that carry no signal pin are fillers, decaps and taps.
+proc physical_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach pin [$master getMTerms] { incr signals [expr {[$pin getSigType] ni {POWER GROUND}}] }
+      if {!$signals} { lappend names [$master getName] }
+    }
+  }
+  return $names
+}
+
+proc routed_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { incr count }
+  }
+  return $count
+}
+
+# Netlist and parasitics of one level from the flow's layout, for a level without sign-off output,
+# written into OUT as the sign-off command lays out its own
+if {$step eq "parasitics"} {
+  set layout $::env(LAYOUT)
+  set out $::env(OUT)
+  file mkdir $out/layout $out/parasitics
+
+  read_kit_lefs
+  foreach lib [corner_libs slow] { read_liberty $lib }
+  foreach block $block_names { read_liberty [block_view $block lib slow] }
+  read_def $layout
+  set block [ord::get_db_block]
+  write_verilog -remove_cells [physical_masters] $out/layout/final.v
+
+  # A routed layout is extracted with the kit's rules. The technology LEF has no via resistance, so the
+  # cut layers take the values of the kit's RC table, which is in kilohms.
+  set routed [routed_nets $block]
+  if {$routed > 0} {
+    set in [open $platform/setRC.tcl]
+    set table [read $in]
+    close $in
+    foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $table] {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/parasitics/SS.spef
+    set source "extracted from the routing of $layout ($routed routed nets)"
+  } else {
+    set_wire_values
+    estimate_parasitics -placement -spef_file $out/parasitics/SS.spef
+    set source "estimated from the placement of $layout, which has no routing"
+  }
+
+  # The kit has one set of extraction rules, so both corners read the same parasitics.
+  file copy -force $out/parasitics/SS.spef $out/parasitics/FF.spef
+  set note [open $out/source.txt w]
+  puts $note "$design: netlist written from $layout without its physical cells, parasitics $source"
+  close $note
+  puts "PARASITICS $design: $source"
+  exit 0
+}
+
+# Timing session
+# Each corner has a session of its own, as in sign-off, so that no corner's libraries meet another's.
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set top_dir $::env(TOP_DIR)
+set partition_dir $::env(PARTITION_DIR)
+set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "rx_module"}]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set tag ${mode}_$corner
+set spef [dict get $spef_names $corner].spef
+set started [clock milliseconds]
+
+foreach lib [corner_libs $corner] { read_liberty $lib }
+read_verilog $top_dir/layout/final.v
+read_verilog $partition_dir/layout/final.v
+link_design $design
+
+# Each copy of the partition takes the same parasitics under its own instance.
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == $partition" *] { get_full_name $cell }]]
+if {[llength $partitions] == 0} { error "no instance of $partition in $design" }
+read_spef $top_dir/parasitics/$spef
+foreach instance $partitions { read_spef -path $instance $partition_dir/parasitics/$spef }
+
+# Constraints of the top, whose port budgets count from the tree's mean arrival. In a flat run that
+# mean takes in the partitions' registers as well as the spine's.
+set ::clock_tree_built 1
+read_sdc [file join $root_dir constraints ${design}_$mode.sdc]
+
+# A tighter core period makes a bad input that must fail.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+  set period $::env(CORE_PERIOD_PS)
+  create_clock -name clk_core -period $period -waveform [list 0 [expr {$period / 2.0}]] [get_ports clk_core]
+  set_propagated_clock [get_clocks clk_core]
+  puts "NOTE clk_core set to $period ps for this run"
+}
+
+proc ps {seconds} { format %.1f [sta::time_sta_ui $seconds] }
+
+# Drivers with a load but no parasitics. Tie cells and ports without a wire are left out; any other is a
+# net that no file described.
+set unannotated {}
+with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
+foreach name [lrange [split [string trim $text] \n] 1 end] {
+  set name [string trim $name]
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} { lappend unannotated $name }
+}
+
+# Registers by name, from one list of all of them. Their names hold brackets, so they are matched here
+# and not by a query.
+set register_cells [all_registers -cells]
+set register_names [lmap cell $register_cells { get_full_name $cell }]
+proc registers {args} {
+  set found {}
+  foreach pattern $args {
+    foreach position [lsearch -all -glob $::register_names $pattern] { lappend found [lindex $::register_cells $position] }
+  }
+  if {![llength $found]} { error "no register matches $args" }
+  return $found
+}
+
+# the data pins of such registers, so that a bus's figure leaves out the scan chain's hops
+proc data_inputs {args} {
+  get_pins -of_objects [registers {*}$args] -filter "lib_pin_name == D"
+}
+
+proc phy_pins {index} {
+  set names [list "phy_rx_ready\[$index\]"]
+  for {set bit [expr {$index * 288}]} {$bit < ($index + 1) * 288} {incr bit} { lappend names "phy_rx_data\[$bit\]" }
+  get_ports $names
+}
+
+proc partition_pins {instance names} {
+  set pins [get_pins [lmap name $names { string cat $instance / $name }]]
+  if {![llength $pins]} { error "no pin of $instance matches $names" }
+  return $pins
+}
+
+# Worst slack and its end points of the paths that the options select, or {} when none is timed.
+proc worst {side options} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$options]
+  set best {}
+  foreach end $ends {
+    if {$best eq "" || [$end slack] < [$best slack]} { set best $end }
+  }
+  if {$best eq ""} { return {} }
+  list [ps [$best slack]] [get_full_name [[[$best path] start_path] pin]] [get_full_name [[$best path] pin]] $best
+}
+
+set tsv [open $report_dir/flat_$tag.tsv w]
+set paths [open $report_dir/flat_${tag}_paths.txt w]
+set failed 0
+proc record {kind name side options} {
+  set result [worst $side $options]
+  if {$result eq ""} {
+    puts $::tsv [join [list $kind $name $side - - -] \t]
+    return ""
+  }
+  lassign $result slack from to end
+  puts $::tsv [join [list $kind $name $side $slack $from $to] \t]
+  if {![info exists ::worst_of($kind,$side)] || $slack < [lindex $::worst_of($kind,$side) 0]} {
+    set ::worst_of($kind,$side) [list $slack $name]
+  }
+  puts $::paths "# $kind $name, [expr {$side eq "max" ? "setup" : "hold"}]"
+  with_output_to_variable text [list report_checks -path_delay $side {*}$options -format full_clock_expanded]
+  puts $::paths $text
+  return $slack
+}
+
+# whole design, with the count of failing end points
+foreach side {max min} {
+  set slack [record all design $side {}]
+  if {$slack ne "" && $slack < 0} { set failed 1 }
+  set totals($side) $slack
+  set failing($side) [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+}
+
+# path groups, one per capture clock besides the asynchronous and max-delay groups
+foreach side {max min} {
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set path [$end path]
+    puts $tsv [join [list group [$end path_group] $side [ps [$end slack]] [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]] \t]
+  }
+}
+
+# Spine buses, hop by hop, for each partition copy. Each entry is the bus, the hop, and a command that
+# gives the path options, in which $instance and $index stand for the copy.
+set hops {
+  {phy_lanes "PHY pins to boundary register" {list -from [phy_pins $index] -to [data_inputs u_phy_boundary.*]}}
+  {phy_lanes "boundary register to lane station" {list -from [registers u_phy_boundary.*] -to [data_inputs u_lane_station_$index.*]}}
+  {phy_lanes "lane station to partition input registers" {list -from [registers u_lane_station_$index.*] -through [partition_pins $instance {lane_data* lane_ready}]}}
+  {payload "partition to payload station" {list -through [partition_pins $instance payload_*] -to [data_inputs u_payload_station_$index.*]}}
+  {payload "payload station to fabric output register" {list -from [registers u_payload_station_$index.*] -to [data_inputs u_fabric_merge.*]}}
+  {commands "flit counter and sequencer to partition" {list -from [registers u_flit_counter.* u_sparing_sequencer.*] -through [partition_pins $instance {align_start align_point flit_sync flit_number* repair_map* repair_flit* repair_load}]}}
+  {results "partition to control station" {list -through [partition_pins $instance {align_done align_fail* repair_applied spare_candidate* window_end}] -to [data_inputs u_control_station_$index.*]}}
+  {results "control station to sequencer and register port" {list -from [registers u_control_station_$index.*] -to [data_inputs u_sparing_sequencer.* u_register_port.*]}}
+  {register_bus "register bridge to partition" {list -through [partition_pins $instance {bus_valid bus_addr* bus_epoch}]}}
+  {configuration "configuration registers to partition" {list -through [partition_pins $instance cfg_*]}}
+  {register_bus "partition to register bridge" {list -through [partition_pins $instance {bus_ready bus_rvalid bus_rdata* bus_error bus_repoch}]}}
+  {reset "reset pipeline to partition" {list -through [partition_pins $instance rst_n]}}
+  {scan "scan inputs to partition" {list -through [partition_pins $instance {scan_in* scan_en}]}}
+  {scan "partition to scan outputs" {list -through [partition_pins $instance scan_out*]}}
+  {inside "inside the partition" {list -from [registers $instance/*] -to [registers $instance/*]}}
+}
+set spine_hops {
+  {payload "fabric output register to pins" {list -from [registers u_fabric_merge.*] -to [get_ports fab_*]}}
+  {sideband "pins to sideband port" {list -from [get_ports {sb_rx_valid sb_rx_data[*] sb_tx_ready}] -to [data_inputs u_sideband_port.*]}}
+  {sideband "sideband port to pins" {list -to [get_ports {sb_rx_ready sb_tx_valid sb_tx_data[*]}]}}
+  {sideband "sideband port to sequencer" {list -from [registers u_sideband_port.*] -to [data_inputs u_sparing_sequencer.*]}}
+  {sideband "sequencer to sideband port" {list -from [registers u_sparing_sequencer.*] -to [data_inputs u_sideband_port.*]}}
+}
+
+foreach side {max min} {
+  foreach hop $hops {
+    lassign $hop bus name options
+    foreach instance $partitions {
+      set index [lsearch $partitions $instance]
+      record $bus "$name, $instance" $side [eval $options]
+    }
+  }
+  foreach hop $spine_hops {
+    lassign $hop bus name options
+    record $bus $name $side [eval $options]
+  }
+}
+close $tsv
+close $paths
+
+# summary
+set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+set verdict [expr {$failed || [llength $unannotated] ? "FAIL" : "PASS"}]
+set summary [open $report_dir/flat_$tag.txt w]
+foreach channel [list stdout $summary] {
+  puts $channel "flat $design $mode $corner: [llength $partitions] copies of $partition, [llength [get_cells *]] top cells"
+  puts $channel "  top: [file normalize $top_dir], partition: [file normalize $partition_dir]"
+  foreach dir [list $top_dir $partition_dir] {
+    if {[file exists $dir/source.txt]} { puts $channel "  [string trim [read [set in [open $dir/source.txt]]][close $in]]" }
+  }
+  if {[llength $unannotated]} { puts $channel "  [llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]" }
+  foreach bus {phy_lanes payload commands results register_bus configuration sideband reset scan inside} {
+    set line [format "  %-13s" $bus]
+    foreach side {max min} label {setup hold} {
+      if {[info exists worst_of($bus,$side)]} {
+        lassign $worst_of($bus,$side) slack name
+        append line [format " %s %7s ps (%s)" $label $slack $name]
+      }
+    }
+    puts $channel $line
+  }
+  puts $channel "FLAT $mode $corner: setup $totals(max) ps ($failing(max) failing), hold $totals(min) ps ($failing(min) failing),\
+    $verdict ([format %.0f $seconds] s)"
+}
+close $summary
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
