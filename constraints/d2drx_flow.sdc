@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] d2drx_clocks.sdc]
 set_case_analysis 0 [get_ports test_mode]
 
 set test_input_share 0.10
+set test_output_share 0.10
 source [file join [file dirname [info script]] d2drx_ports.sdc]
 
 # scan_en switches at the scan clock's rate, and sign-off times it in the shift mode. Layout times it

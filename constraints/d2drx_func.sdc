@@ -8,5 +8,9 @@ source [file join [file dirname [info script]] d2drx_clocks.sdc]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-set test_input_share 0.50
+# With scan_en held low no scan input reaches a flop's data, and scan_out shows a register that nothing
+# outside reads in this mode, so the scan ports keep a tenth of the cycle outside, as in layout, and the
+# chains' hops across the die get the rest.
+set test_input_share 0.10
+set test_output_share 0.10
 source [file join [file dirname [info script]] d2drx_ports.sdc]

@@ -31,7 +31,7 @@ set_output_delay -clock clk_reg_out -min 0 $register_outputs
 set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$core_clock -max [expr {$test_input_share * $core_period}] $test_inputs
 set_input_delay {*}$core_clock -min 0 $test_inputs
-set_output_delay {*}$core_clock -max [expr {0.50 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max [expr {$test_output_share * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # resets

@@ -8,4 +8,5 @@ source [file join [file dirname [info script]] d2drx_clocks.sdc]
 set_case_analysis 1 [get_ports test_mode]
 
 set test_input_share 0.50
+set test_output_share 0.50
 source [file join [file dirname [info script]] d2drx_ports.sdc]

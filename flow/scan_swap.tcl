@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set nets {}
   foreach pin {CLK D QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
 
   set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
@@ -27,6 +28,8 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  # a fence of the floorplan keeps the new flop
+  if {$group ne "NULL"} { $group addInst $scan_flop }
   incr swapped
 }
 

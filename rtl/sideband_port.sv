@@ -71,8 +71,10 @@ module sideband_port (
         end
     end
 
+    // The skid word is read only while skid_valid is set, and nothing is taken then, so it loads on
+    // every take: sb_tx_ready then reaches only the output register's enables.
     always_ff @(posedge clk_core) begin
-        if (!output_free & transmit_take) begin
+        if (transmit_take) begin
             skid_data <= tx_data;
         end
     end

@@ -43,14 +43,28 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous resets, each into its own synchronizer"
 
-# test ports, a share of the period in either mode, as in constraints/d2drx_ports.sdc
+# test ports, a share of the period, as in constraints/d2drx_ports.sdc: a tenth in the functional mode,
+# where scan_en is held low, and half in the shift mode
 [[timing.port]]
 name = "scan_*"
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
 name = "test_mode"
+modes = ["func"]
+input_pct = [0, 10]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
 input_pct = [0, 50]
 
 # the budgets of the specification hold in the shift mode too
