@@ -199,3 +199,57 @@ chains are stitched by placement after global placement. Each partition has eigh
 length with their own pins, and the spine has eight more, each with a ``scan_in`` and ``scan_out`` bit at
 the top. ``scan_en`` drives every clock gate's test enable through a buffer tree, and ``test_mode``
 selects the divider bypass and the reset bypass. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The PHY edge is south and the fabric edge north. The spine is a vertical strip in the middle of the die
+with the near pair of partitions (``u_module_0`` west, ``u_module_1`` east) against the PHY edge and the
+far pair (``u_module_2`` west, ``u_module_3`` east) against the fabric edge. The partition's abstract has
+every signal pin on its west edge, so east partitions are placed R0 and west ones mirrored (MY), and lane
+0 stays nearest the PHY edge in all four. Each lane's 16 input bits sit beside the payload bits that come
+from that lane, so the datapath runs straight across the partition. The two SRAMs sit on the partition's
+outer edge with their pin edge facing the spine.
+
+The partition outline is computed by the floorplan script from the synthesized netlist. At
+``DESKEW_DEPTH`` 7 the cells take 3,795 um2, and the scan swap adds 513 um2. We add 10% for the clock tree,
+repair and hold buffers, then the SRAMs (1,907 um2), and divide by the utilization target of 52%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - partition core
+     - (1.10 x (3,795 + 513) + 1,907) / 0.52 = 12,800 um2, 97.96 x 130.68 um at 3:4
+   * - partition die
+     - 100.12 x 132.84 um
+   * - spine
+     - 70.2 um
+   * - channel between near and far pair
+     - 9.72 um (at most 12 um)
+   * - top die
+     - 274.75 x 279.72 um
+
+The spine is sized by its vertical buses. Between the pairs it carries the near pair's payloads north
+(868 bits), the far pair's lanes from the PHY boundary register (576 bits) and the control and register
+buses (about 300 bits), about 1,750 bits in all. M3, M5 and M7 give about 64 tracks per um together, of
+which we plan on 40%, so about 26 per um and 67 um of width; we take 70 um. The PHY and sideband pins,
+1,220 of them, sit on the spine's stretch of the south edge and alternate between M5 and M7, because
+one layer alone would fill 84% of its tracks there.
+
+The PHY boundary register lies against the south pins, the fabric merge and its output register against
+the north pins, the stations beside each partition's pin band, and the sequencer, flit counter and
+register bridge in the middle of the spine. The sideband port is fenced at its pins, and the core reset
+synchronizer with its pipeline in the middle of the spine, level with the partitions' reset pins.
+
+Power
+-----
+
+The partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top has rails
+and M5 and M6 straps in the spine, M7 straps over the whole die that reach the partitions' M6 pins, and an
+M8 and M9 mesh. Supply enters at bump sites on M9, given to sign-off as ``power.sources``, each rail on a
+pitch of about 40 um, so that static drop is measured from real feed points. The specification's 3% per
+rail is shared as 1% inside a partition and 2% at the top, because the drops of the two levels add. Each
+SRAM is counted at 1.5 mW, as the specification states, and every figure that rests on the SRAMs is an
+estimate.
