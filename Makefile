@@ -208,28 +208,21 @@ picture:
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/$(LEVEL)/$(STAGE).def \
 	  -rd lefs="$(if $(filter d2drx,$(LEVEL)),$(BUILD)/rx_module/rx_module.lef)" -rd out=$(BUILD)/$(LEVEL)/$(STAGE).png -rd width=450
 
-# Sign-off's function checks of both levels: lock, design and bench (mutants and coverage join them
-# as the bench allows).
-FUNCTION_CHECKS ?= lock,design,bench
+# Sign-off's function checks: lock, design and bench at both levels, and mutants over the whole design
+# at the top, whose draw takes in the partition's RTL too. Coverage joins them at RTL freeze.
+TOP_FUNCTION_CHECKS ?= lock,design,bench,mutants
+PARTITION_FUNCTION_CHECKS ?= lock,design,bench
 .PHONY: function
 function:
 	@status=0; \
-	for level in rx_module d2drx; do \
-	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$$level.function || status=1; \
-	done; exit $$status
+	signoff run signoff/rx_module.toml --only $(PARTITION_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/rx_module.function || status=1; \
+	signoff run signoff/d2drx.toml --only $(TOP_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/d2drx.function || status=1; \
+	exit $$status
 
-# The whole CI: each step runs, and the summary line counts them.
-CI_STEPS := model-selftest reset-check reset-check-selftest function ci-flow ci-flow-selftest $(CI_LEVEL)-equivalence $(CI_LEVEL)-check \
-  $(CI_LEVEL)-check-selftest early
+# The whole CI, with a pass and fail count at the end.
 .PHONY: ci-all
 ci-all:
-	@passed=0; failed=0; missed=""; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
-	done; \
-	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	@scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/rx_module $(BUILD)/d2drx
