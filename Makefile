@@ -118,7 +118,7 @@ $(1)-check-selftest: $(BUILD)/$(1)/place.odb
 	@if DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) SETTINGS=$(CURDIR)/tests/cases/$(1)_bad_settings.tcl BLOCKS="$($(1)_BLOCKS)" \
 	  FLOW_SDC=$(CURDIR)/constraints/$(1)_flow.sdc $(PNR) scripts/check_floorplan.tcl > $(BUILD)/$(1)/reports/check_selftest.log 2>&1; \
 	  then echo "floorplan check passed on bad settings"; exit 1; \
-	  else grep -c '^FAIL' $(BUILD)/$(1)/reports/check_selftest.log | sed 's/^/floorplan check failed on bad settings: /; s/$$/ items/'; fi
+	  else grep -c '^FAIL' $(BUILD)/$(1)/reports/check_selftest.log | sed 's/^/floorplan check failed on bad settings: /; s/$$$$/ items/'; fi
 endef
 $(foreach name,rx_module d2drx,$(eval $(call level,$(name))))
 
