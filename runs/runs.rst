@@ -110,3 +110,13 @@ Sign-off's own figures are in the records where it ran.
      -
      - 24,073 placed, 26,231 after the tree, 76.7%
      - ``2026-12-22-top-clock-balance.rst``
+   * - SRAM clock on its own ungated leaf
+     - rx_module
+     - sign-off
+     - +40.9 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 28,584 placed cells, 52.8%
+     - ``2026-12-22-rx_module-signoff-full.rst``
