@@ -73,7 +73,8 @@
       "+test=reset_reg",
       "+test=skew +phase=0",
       "+test=skew +phase=1",
-      "+test=cross"
+      "+test=cross",
+      "+test=maps"
     ]
   },
   "spec": "doc/specification.rst",
