@@ -17,3 +17,10 @@ proc hook_route_timing {} {
   set_extraction_rules_file $::platform/rcx_patterns.rules
   extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 }
+
+# Hold repair pads only the ends that miss its margin. By default it also pads ends that meet it
+# narrowly, which took about 5,000 delay cells at the top for 377 ends that missed by 8 ps at most.
+proc hook_hold_options {} {
+  upvar #0 hold_options options
+  lappend options -hold_missed_only
+}
