@@ -62,5 +62,8 @@ set scan_exclude {u_clock_reset_control.u_clock_divider.u_register}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
+# Hold repair on the routes pads only the ends that miss, so the PHY lanes, which meet hold narrowly
+# after the tree, take no further delay cells.
+set hold_pads_misses_only 1
 set supply_pin_layer M9
 set bump_pitch 40.0

@@ -12,5 +12,8 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Every shape of each supply net joins its pins, the top's straps up to M9 included.
+foreach net {VDD VSS} { check_power_grid -net $net -error_file $build_dir/reports/power_grid_$net.rpt }
+
 save_checkpoint final
 write_verilog $build_dir/final.v
