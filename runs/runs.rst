@@ -120,3 +120,33 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 28,584 placed cells, 52.8%
      - ``2026-12-22-rx_module-signoff-full.rst``
+   * - top, hold repair on global routes as the partition's
+     - d2drx
+     - global route
+     - +33.5 (before repair -2.2)
+     - 0
+     - +11.2 (before repair -8.1), 5,138 hold cells
+     - 0
+     -
+     - about 31,200 cells
+     - ``2026-12-22-top-route.rst``
+   * - top, hold repair pads only ends that miss
+     - d2drx
+     - route, final
+     - +44.1 (fresh session on the final database +33.1)
+     - 0
+     - +8.0 (fresh session +5.2), 402 hold cells
+     - 0
+     - 0
+     - 26,436 cells, 76.8%
+     - ``2026-12-22-top-route.rst``, picture ``2026-12-22-top-route.png``
+   * - top route, repair on extracted wires
+     - d2drx
+     - route, GDS
+     - +44.1 (place +73.1, tree +13.1)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 26,436 spine instances, 76.8% of the core with the partitions
+     - picture ``2026-12-22-top-route.png``
