@@ -140,13 +140,3 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 26,436 cells, 76.8%
      - ``2026-12-22-top-route.rst``, picture ``2026-12-22-top-route.png``
-   * - top route, repair on extracted wires
-     - d2drx
-     - route, GDS
-     - +44.1 (place +73.1, tree +13.1)
-     - 0
-     - +8.0
-     - 0
-     - 0
-     - 26,436 spine instances, 76.8% of the core with the partitions
-     - picture ``2026-12-22-top-route.png``
