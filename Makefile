@@ -10,7 +10,7 @@ SRAM_LEFS := $(foreach name,$(SRAM_MASTERS),$(KIT)/lef/$(name).lef)
 CELL_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 VIEW_CORNERS := slow typical fast
-STAGES := floorplan scan place_global place cts route finish
+STAGES := floorplan scan place_global place cts route eco finish
 
 # rx_module, the hardened partition
 rx_module_MACRO_LIBS := $(SRAM_LIBS)
@@ -95,10 +95,16 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/inputs/route
 $(BUILD)/$(1)/inputs/route: $(BUILD)/$(1)/cts.odb flow/route.tcl $$($(1)_LAYOUT_INPUTS) FORCE
 	$$(stamp)
 
+$(1)-eco: $(BUILD)/$(1)/eco.odb
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/inputs/eco
+	$$(call run_stage,$(1),eco_hold,eco)
+$(BUILD)/$(1)/inputs/eco: $(BUILD)/$(1)/route.odb flow/eco_hold.tcl $$($(1)_LAYOUT_INPUTS) FORCE
+	$$(stamp)
+
 $(1)-finish: $(BUILD)/$(1)/final.odb
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/inputs/finish
 	$$(call run_stage,$(1),finish,final)
-$(BUILD)/$(1)/inputs/finish: $(BUILD)/$(1)/route.odb flow/finish.tcl $$($(1)_LAYOUT_INPUTS) FORCE
+$(BUILD)/$(1)/inputs/finish: $(BUILD)/$(1)/eco.odb flow/finish.tcl $$($(1)_LAYOUT_INPUTS) FORCE
 	$$(stamp)
 
 $(1)-gds: $(BUILD)/$(1)/final.gds
@@ -124,7 +130,7 @@ $(foreach name,rx_module d2drx,$(eval $(call level,$(name))))
 
 # One layout stage: its script, the level's flow constraints, a log beside the checkpoint.
 run_stage = DESIGN=$(1) BUILD_DIR=$(abspath $(BUILD))/$(1) NETLIST=$(abspath $(BUILD))/$(1)/synth.v BLOCKS="$($(1)_BLOCKS)" \
-  FLOW_SDC=$(CURDIR)/constraints/$(1)_flow.sdc $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1
+  FLOW_SDC=$(CURDIR)/constraints/$(1)_flow.sdc SHIFT_SDC=$(CURDIR)/constraints/$(1)_shift.sdc $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1
 
 # rx_module's views, one corner a session
 $(BUILD)/rx_module/rx_module_%.lib: $(BUILD)/rx_module/inputs/abstract

@@ -1,11 +1,14 @@
 # GDS of a finished level: the DEF's layout with the GDS of its cells and blocks merged in.
 # klayout -zz -r flow/def2gds.py -rd tech_file=LYT -rd lef_files="A B" -rd def_file=D -rd gds_files="C D" -rd out_file=G
+import os
+
 import pya
 
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files.split()
+# The reader takes relative LEF paths from the DEF's folder, so each is made absolute here.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

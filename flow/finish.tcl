@@ -1,7 +1,7 @@
 # Finish: fillers, supply connections, final database, DEF and netlist
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$design.tcl
-load_checkpoint route
+load_checkpoint eco
 
 # Each threshold's implant needs fillers of its own kind beside it.
 set fillers {}

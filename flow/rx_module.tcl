@@ -27,4 +27,6 @@ set scan_chains 8
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6
+# The shift mode's hold ECO pads to this margin (ps).
+set eco_hold_margin 5
 set supply_pin_layer M6
