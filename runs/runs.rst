@@ -140,3 +140,13 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 26,436 cells, 76.8%
      - ``2026-12-22-top-route.rst``, picture ``2026-12-22-top-route.png``
+   * - top, shift-mode hold ECO on the routed database
+     - d2drx
+     - eco
+     - shift +1440.2
+     - 0
+     - shift -37.4 to +7.6, 76 delay cells
+     - 0
+     - 0
+     - 26,512 cells
+     - ``2026-12-22-signoff-both-levels.rst``

@@ -37,6 +37,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# shift mode holds test_mode high, which bypasses both reset synchronizers: the tester drives the
+# resets at the pins, timed by the maximum delay of the shift constraints
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "reset synchronizers bypassed in test mode"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
@@ -89,3 +97,19 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 0.980]
 output_ns = [0.0, 0.980]
+
+# register port inputs that the specification gives no function
+[[allow]]
+what = "unread_input"
+names = ["reg_araddr[0]", "reg_araddr[1]", "reg_awaddr[0]", "reg_awaddr[1]"]
+reason = "registers are whole 32-bit words, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_arprot", "reg_awprot"]
+reason = "every register access is granted whatever its protection type"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
+reason = "no register has a writable field in bits 30 to 24"
