@@ -67,7 +67,13 @@ violations, and shift hold went from -37.4 to +7.6 ps on the router's extraction
 Its first trial read the constraints before marking the tree built, so every port budget was taken
 without the tree's latency and 5,282 cells were inserted; that database was discarded.
 
-Not done in this run: sign-off of the padded top, the functional mode's timing after the ECO, the top's
+Sign-off on the padded top (``--only`` placement, structure, crossings, equiv, parasitics, electrical,
+slack, lvs, routing, clocks, levels): slack met in both modes at every corner (functional setup +46.7 ps
+slow, hold +8.1 ps fast; shift hold +26.6, +17.3 and +1.7 ps at slow, typical and fast), and structure,
+equiv, electrical, lvs, routing and clocks pass. Crossings stays open on ``reset/rst_core_n`` and levels
+on the partition's open mutants.
+
+Not done in this run: a whole sign-off run of the padded top, the functional mode's timing after the ECO, the top's
 DRC, and a rebuild from a clean checkout.
 
 Other change

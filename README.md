@@ -17,7 +17,7 @@ whole sign-off run (25 checks pass; mutants open); the top has had only its func
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
-| core clock | 1.125 GHz (888.9 ps) | rx_module sign-off setup +40.9 ps, hold +8.3 ps; d2drx sign-off functional setup +46.7 ps; shift-mode hold -34.9 ps before the shift-mode hold ECO (+7.6 ps in the flow after it, sign-off not yet rerun) | `runs/2026-12-22-rx_module-signoff-full.rst`, `runs/runs.rst` |
+| core clock | 1.125 GHz (888.9 ps) | rx_module sign-off setup +40.9 ps, hold +8.3 ps; d2drx sign-off functional setup +46.7 ps; after the shift-mode hold ECO, sign-off slack met in both modes at every corner (worst hold +1.7 ps, shift, fast) | `runs/2026-12-22-rx_module-signoff-full.rst`, `runs/runs.rst` |
 | register clock | 562.5 MHz, divided and synchronous | generated in the spine | `constraints/d2drx_clocks.sdc` |
 | throughput | 2,000 flits per 1,000 cycles | 2,000 (bench, `test=workload`) | `runs/signoff.csv` |
 | latency | at most 18 cycles, same for all modules | 13 cycles, spread 0 (bench, skews 0 to 6 cycles) | `runs/signoff.csv` |
@@ -33,13 +33,13 @@ whole sign-off run (25 checks pass; mutants open); the top has had only its func
 Open items are listed in `signoff/pending`. rx_module's whole sign-off run passes 27 checks and is open on
 mutants (24 of 30, 12 of 20 in control logic). The top ran every check but lock, design, bench, coverage,
 mutants, gatesim and drc: 17 passed, and structure and crossings were mended in part since (see
-`runs/2026-12-22-signoff-both-levels.rst`). Not done yet: sign-off of the top after the shift-mode hold
-ECO, the top's DRC in a whole run, the crossings item `reset/rst_core_n`, drop analysis from the bumps,
+`runs/2026-12-22-signoff-both-levels.rst`). Not done yet: a whole sign-off run of the top after the shift-mode
+hold ECO (its slack, routing, LVS, equiv and electrical checks pass on it), the top's DRC in a whole run, the crossings item `reset/rst_core_n`, drop analysis from the bumps,
 the bus plan's figures on the routed top, RTL freeze and a clean run of `make signoff`.
 Known weaknesses: link-up needs the marker on lane 0 of module 0 (a dead lane there blocks the port
-measurement), and in the bench's ranking phase one window after an automatic repair disagreed with the
-bench's own model (84 against 32 corrected symbols on lane 12); which side is wrong is not settled, and
-the run now checks only later windows. The top's shift-mode hold depends on the ECO stage, since the
+measurement), and the specification does not say from which flit a new window length applies (the bench now writes it
+early in a window). The 84-against-32 disagreement in the ranking phase was the bench's model taking a
+shorter window length 14 flits later than the RTL; the bench now checks the windows around each repair. The top's shift-mode hold depends on the ECO stage, since the
 clock trees are built for the functional mode only.
 
 ## Using it
