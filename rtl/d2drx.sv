@@ -115,6 +115,7 @@ module d2drx (
 
   logic              rx_valid;
   logic [31:0]       rx_data;
+  logic              rx_active;
   logic              tx_valid;
   logic [31:0]       tx_data;
   logic              tx_ready;
@@ -272,6 +273,7 @@ module d2drx (
     .event_repair_failed   (event_repair_failed),
     .rx_valid              (rx_valid),
     .rx_data               (rx_data),
+    .rx_active             (rx_active),
     .tx_valid              (tx_valid),
     .tx_data               (tx_data),
     .tx_ready              (tx_ready),
@@ -322,6 +324,7 @@ module d2drx (
     .sb_rx_ready(sb_rx_ready),
     .rx_valid   (rx_valid),
     .rx_data    (rx_data),
+    .rx_active  (rx_active),
     .tx_valid   (tx_valid),
     .tx_data    (tx_data),
     .tx_ready   (tx_ready),

@@ -9,6 +9,7 @@ module sideband_port (
     output logic        sb_rx_ready,
     output logic        rx_valid,
     output logic [31:0] rx_data,
+    output logic        rx_active,
 
     input  logic        tx_valid,
     input  logic [31:0] tx_data,
@@ -19,11 +20,14 @@ module sideband_port (
 );
 
     // The sequencer takes a message every cycle, so the receive side needs no skid entry.
+    // core_active falls at once when rst_core_n asserts, so it gates sb_rx_ready but no register here.
+    // A message offered on that edge is captured anyway, and rx_active, core_active sampled on the same
+    // edge, lets the sequencer drop it. rx_active feeds only the sequencer's decode_valid register.
     logic receive_open;
     logic receive_take;
 
     assign sb_rx_ready = receive_open & core_active;
-    assign receive_take = sb_rx_valid & sb_rx_ready;
+    assign receive_take = sb_rx_valid & receive_open;
 
     always_ff @(posedge clk_core) begin
         if (!rst_n) begin
@@ -39,6 +43,10 @@ module sideband_port (
         if (receive_take) begin
             rx_data <= sb_rx_data;
         end
+    end
+
+    always_ff @(posedge clk_core) begin
+        rx_active <= core_active;
     end
 
     // transmit skid buffer

@@ -29,6 +29,7 @@ module sparing_sequencer #(
     output logic [3:0]  event_repair_failed,
 
     input  logic        rx_valid,
+    input  logic        rx_active,
     input  logic [31:0] rx_data,
     output logic        tx_valid,
     output logic [31:0] tx_data,
@@ -156,7 +157,7 @@ module sparing_sequencer #(
         if (!rst_n) begin
             decode_valid <= 1'b0;
         end else begin
-            decode_valid <= rx_valid;
+            decode_valid <= rx_valid & rx_active;
         end
     end
 
