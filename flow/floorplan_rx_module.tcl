@@ -1,4 +1,4 @@
-# rx_module floorplan: outline from the netlist, SRAMs on the outer edge, pins on the spine edge in lane order
+# rx_module floorplan: frozen outline, SRAMs on the outer edge, pins on the spine edge in lane order
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/rx_module.tcl
 
@@ -16,7 +16,7 @@ proc microns {value} { expr {double($value) / $::dbu} }
 proc master_area {master} { expr {[microns [$master getWidth]] * [microns [$master getHeight]]} }
 
 # outline
-# The core holds the netlist's cells, grown by the scan swap (each DFFHQN becomes the wider SDFH) and by
+# The estimate holds the netlist's cells, grown by the scan swap (each DFFHQN becomes the wider SDFH) and by
 # the buffers that placement, the clock tree and hold repair add, plus the SRAMs, at the target utilization.
 set cell_area 0.0
 set flop_growth 0.0
@@ -39,12 +39,16 @@ set core_area [expr {$placed_area / $utilization}]
 
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {$site_width * ceil(sqrt($core_area / $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_width * $aspect_ratio / $row_height)}]
+set estimated_width [expr {$site_width * ceil(sqrt($core_area / $aspect_ratio) / $site_width)}]
+set estimated_height [expr {$row_height * ceil($estimated_width * $aspect_ratio / $row_height)}]
+puts [format "OUTLINE: cells %.1f um2, scan growth %.1f um2, SRAMs %.1f um2, estimated core %.2f x %.2f um" \
+  $cell_area $flop_growth $sram_area $estimated_width $estimated_height]
+
+lassign $frozen_core_size core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "OUTLINE: cells %.1f um2, scan growth %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um" \
-  $cell_area $flop_growth $sram_area $core_width $core_height]
+puts [format "OUTLINE: frozen core %.3f x %.3f um, die %.3f x %.3f um, estimated utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

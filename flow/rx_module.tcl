@@ -2,6 +2,9 @@
 
 # floorplan
 set utilization 0.52
+# Core outline (um) frozen with the RTL. The floorplan still prints the outline that the netlist's area
+# asks for at the target utilization, so a drift shows in its log.
+set frozen_core_size {97.956 130.68}
 # height over width, so the long side lies on the spine edge
 set aspect_ratio [expr {4.0 / 3.0}]
 # clock tree, repair and hold buffers added after the scan netlist
