@@ -65,7 +65,8 @@ set top_routing_layer M7
 # Hold repair on the routes pads only the ends that miss, so the PHY lanes, which meet hold narrowly
 # after the tree, take no further delay cells.
 set hold_pads_misses_only 1
-# The shift mode's hold ECO pads to this margin (ps), which sign-off's own extraction has eaten before.
-set eco_hold_margin 5
+# The shift mode's hold ECO pads to this margin (ps). Its session holds both corners, and sign-off, which
+# times one corner at a time, saw a register-port path 7.6 ps worse at the fast corner than the ECO did.
+set eco_hold_margin 15
 set supply_pin_layer M9
 set bump_pitch 40.0

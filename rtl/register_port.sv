@@ -150,11 +150,14 @@ module register_port (
   assign reg_bvalid = bvalid & reg_active;
   assign reg_rvalid = rvalid & reg_active;
 
-  assign write_address_take = reg_awvalid & reg_awready;
-  assign write_data_take = reg_wvalid & reg_wready;
-  assign read_address_take = reg_arvalid & reg_arready;
-  assign write_done = reg_bvalid & reg_bready;
-  assign read_done = reg_rvalid & reg_rready;
+  // reg_active falls at once when rst_reg_n asserts, so it gates the port's outputs and no register.
+  // A transfer counted here on the first edge after that is never seen at the port, and the register
+  // reset one edge later clears whatever it set.
+  assign write_address_take = reg_awvalid & awready;
+  assign write_data_take = reg_wvalid & wready;
+  assign read_address_take = reg_arvalid & arready;
+  assign write_done = bvalid & reg_bready;
+  assign read_done = rvalid & reg_rready;
 
   assign core_in_reset = ~core_reset_early_n;
   assign idle = ~bvalid & ~rvalid & ~core_request;
