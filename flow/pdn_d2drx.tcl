@@ -7,7 +7,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells and the mesh
-# Vias between M6 and M7 get a wider cut pitch than the default, which the kit's V6 spacing rule
+# M8 and M9 carry no signals, so the mesh is four pairs to a bump pitch: each partition draws about 29 mA
+# through the M7 straps over it, and shorter M7 runs to the next M8 strap keep its drop within the
+# top's 2%. Vias between M6 and M7 get a wider cut pitch than the default, which the kit's V6 spacing rule
 # refuses, and so do those between M8 and M9.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -15,8 +17,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {$bump_pitch / 2}] -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch [expr {$bump_pitch / 2}] -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {$bump_pitch / 4}] -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch [expr {$bump_pitch / 4}] -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
