@@ -74,7 +74,8 @@
       "+test=skew +phase=0",
       "+test=skew +phase=1",
       "+test=cross",
-      "+test=maps"
+      "+test=maps",
+      "+test=ranking"
     ]
   },
   "spec": "doc/specification.rst",
