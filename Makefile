@@ -214,10 +214,10 @@ picture:
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/$(LEVEL)/$(STAGE).def \
 	  -rd lefs="$(if $(filter d2drx,$(LEVEL)),$(BUILD)/rx_module/rx_module.lef)" -rd out=$(BUILD)/$(LEVEL)/$(STAGE).png -rd width=450
 
-# Sign-off's function checks: lock, design and bench at both levels, and mutants over the whole design
-# at the top, whose draw takes in the partition's RTL too. Coverage joins them at RTL freeze.
-TOP_FUNCTION_CHECKS ?= lock,design,bench,mutants
-PARTITION_FUNCTION_CHECKS ?= lock,design,bench
+# Sign-off's function checks: lock, design, bench and coverage at both levels, and mutants over the whole
+# design at the top, whose draw takes in the partition's RTL too.
+TOP_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+PARTITION_FUNCTION_CHECKS ?= lock,design,bench,coverage
 .PHONY: function
 function:
 	@status=0; \
