@@ -211,9 +211,10 @@ every signal pin on its west edge, so east partitions are placed R0 and west one
 from that lane, so the datapath runs straight across the partition. The two SRAMs sit on the partition's
 outer edge with their pin edge facing the spine.
 
-The partition outline is computed by the floorplan script from the synthesized netlist. At
+The partition outline was sized from the synthesized netlist and is frozen with the RTL. At
 ``DESKEW_DEPTH`` 7 the cells take 3,795 um2, and the scan swap adds 513 um2. We add 10% for the clock tree,
-repair and hold buffers, then the SRAMs (1,907 um2), and divide by the utilization target of 52%:
+repair and hold buffers, then the SRAMs (1,907 um2), and divide by the utilization target of 52%. The
+floorplan script still prints this estimate beside the frozen outline, so that a drift shows:
 
 .. list-table::
    :header-rows: 1
