@@ -203,7 +203,7 @@ signoff: rx_module d2drx
 	@status=0; \
 	signoff run signoff/rx_module.toml -j $(THREADS) || status=1; \
 	signoff run signoff/d2drx.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks reset-check || status=1; \
+	$(MAKE) --no-print-directory checks flat-timing reset-check || status=1; \
 	exit $$status
 
 # A picture of a level's layout with its cells coloured by unit: make picture LEVEL=rx_module STAGE=place

@@ -83,17 +83,12 @@ Flat slack
 ----------
 
 The figures come from the flat timing script (``make flat-timing``, ``scripts/flat_timing.tcl``) in
-its run of 22 December 2026, on these inputs:
-
-- the top at its clock-tree stage, not yet routed, with parasitics estimated from the placement
-- the partition routed, with parasitics extracted from its final layout by the script, in all four
-  copies
-- the top's functional constraints, slow corner for setup and fast corner for hold, one session each
-
-So the top's share of every figure is an estimate. The real figures come when both levels are routed
-and signed off, and the script then reads the sign-off output of each level. The SRAMs have a
-typical-only view, so paths that start at an SRAM are estimates too. Each figure is the worst over
-the four copies, and the copy is named.
+its run of 22 December 2026 on the routed and signed-off levels of the clean rebuild (run record
+*Clean rebuild, last RTL changes, and sign-off of both levels*). Each level's netlist and extracted
+parasitics come from its own sign-off output, and the partition's are read once for each of the four
+copies. Setup is from the functional mode at the slow corner and hold from the functional mode at the
+fast corner, each in a session of its own. Each figure is the worst over the four copies, and the copy
+is named. The SRAMs have a typical-only view, so paths that start at an SRAM are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -105,109 +100,109 @@ the four copies, and the copy is named.
      - hold, fast (ps)
    * - PHY lanes
      - PHY pins to boundary register
-     - 251.0 (module 2)
-     - -11.4 (module 1)
+     - 225.0 (module 0)
+     - 12.3 (module 1)
    * -
      - boundary register to lane station
-     - 385.4 (module 2)
-     - 22.5 (module 1)
+     - 535.4 (module 1)
+     - 23.4 (module 1)
    * -
-     - lane station to partition input register
-     - 189.1 (module 2)
-     - 84.5 (module 0)
+     - lane station to partition input registers
+     - 196.5 (module 2)
+     - 55.1 (module 1)
    * - payload
      - partition to payload station
-     - 323.0 (module 1)
-     - 7.9 (module 3)
+     - 441.3 (module 3)
+     - 12.6 (module 3)
    * -
      - payload station to fabric output register
-     - 214.0 (module 0)
-     - 27.1 (module 2)
+     - 177.6 (module 2)
+     - 16.5 (module 0)
    * -
      - fabric output register to pins
-     - 135.5
-     - 37.9
+     - 93.5
+     - 34.5
    * - commands
      - flit counter and sequencer to partition
-     - 123.9 (module 3)
-     - 81.1 (module 1)
+     - 220.9 (module 3)
+     - 53.2 (module 1)
    * - results
      - partition to control station
-     - 368.9 (module 2)
-     - 10.9 (module 0)
+     - 347.1 (module 2)
+     - 27.0 (module 0)
    * -
      - control station to sequencer and register port
-     - 34.7 (module 0)
-     - 36.1 (module 1)
+     - 82.7 (module 2)
+     - 40.9 (module 3)
    * - register bus
      - register bridge to partition
-     - 167.8 (module 1)
-     - 140.1 (module 2)
+     - 291.1 (module 0)
+     - 110.8 (module 2)
    * -
      - partition to register bridge
-     - 341.6 (module 1)
-     - 51.1 (module 2)
+     - 200.7 (module 1)
+     - 61.7 (module 2)
    * - configuration
      - configuration registers to partition
-     - 286.4 (module 1)
-     - 108.1 (module 3)
+     - 377.2 (module 2)
+     - 67.5 (module 1)
    * - sideband
      - pins to sideband port
-     - 67.5
-     - -8.5
+     - 40.2
+     - 15.6
    * -
      - sideband port to pins
-     - 64.1
-     - 55.7
+     - 142.4
+     - 53.0
    * -
      - sideband port to sequencer
-     - 44.3
-     - 31.1
+     - 99.7
+     - 20.8
    * -
      - sequencer to sideband port
-     - 408.0
-     - 40.2
+     - 339.4
+     - 15.0
    * - reset
      - reset pipeline to partition
-     - 511.7 (module 1)
-     - 63.3 (module 3)
+     - 448.9 (module 2)
+     - 86.1 (module 1)
    * - scan
      - scan inputs to partition
-     - -172.4 (module 0)
-     - 39.8 (module 3)
+     - 313.6 (module 0)
+     - 29.5 (module 3)
    * -
      - partition to scan outputs
-     - -26.3 (module 0)
-     - 82.4 (module 2)
+     - 197.6 (module 0)
+     - 76.3 (module 3)
    * - inside the partition
-     - register to register
-     - 59.3 (all four)
-     - 7.2 (all four)
+     - inside the partition
+     - 44.4 (module 0)
+     - 8.3 (module 0)
 
-The tightest functional bus hop is the results bus from the control station to the sequencer, at
-35 ps. That path is 15 gates of the sequencer's own logic, not wire. The lane and payload hops keep
-190 ps or more, although the far pair's lane hop and the near pair's payload hop are the long ones.
-Paths inside the partitions time exactly as they do in the partition alone, since the top delays
-each partition's clock pin as a whole. With the parasitics of the partition's sign-off, both give
-73.1 ps of setup at the slow corner and 7.0 ps of hold at the fast one, so hold inside is not worse
-flat.
+Every bus meets setup and hold flat, in both modes and at both corners:
 
-Three groups of paths fail today:
+=========  ======  ==========  ==========
+mode       corner  setup (ps)  hold (ps)
+=========  ======  ==========  ==========
+func       slow    +40.2       +23.9
+func       fast    +225.0      +8.1
+shift      slow    +1164.7     +23.9
+shift      fast    +1817.4     +8.3
+=========  ======  ==========  ==========
 
-- The near pair's scan inputs and outputs miss setup in the functional mode by up to 172 and 26 ps
-  (21 end points). The functional constraints give the scan ports half the core period outside,
-  while layout gives the scan inputs a tenth, so the top's layout does not see these paths. They run
-  from the north pins to the near pair at the south.
-- At the fast corner, 568 PHY and sideband inputs miss hold by up to 11.4 ps, and four register port
-  paths into the register bridge by up to 2.0 ps. These rest on placement estimates, before any hold
-  repair of the routed top.
-- The shift mode misses hold by up to 87 ps (340 end points at the slow corner, 652 at the fast one
-  with the inputs above) on paths into the register port's registers, which the bypass puts on
-  ``clk_core`` behind the register clock's delayed tree. None of them is a bus between spine and
-  partition.
+The tightest functional hops are the sideband inputs into the sideband port (40 ps), which carry the
+specification's 445 ps of outside delay, and the results bus from the control station to the sequencer
+(83 ps), which is the sequencer's own logic rather than wire. The lane and payload hops keep 90 ps or
+more, and their worst is the fabric output register to the north pins, which is the same for every
+module. Paths inside the partitions time as they do in the partition alone (+44.4 ps flat, +40.9 ps in
+the partition's sign-off), since the top delays each partition's clock pin as a whole. Hold is tightest
+at the PHY and payload stations (about 12 ps) and inside the partitions (8.3 ps). The worst hold of the
+whole die, +8.1 ps, is inside the spine, from the register port into its bridge.
 
-Setup in the shift mode is more than 1.3 ns on every path, and hold on every bus is the same as in
-the functional mode or better.
+The shift-mode hold misses of the first routed top (up to 42 ps on paths into the register port's
+registers, which the bypass puts on ``clk_core`` behind the register clock's delayed tree) are mended by
+the top's hold ECO stage. Flat shift hold is now +8.3 ps at the fast corner, on paths inside the
+partitions.
 
 Running the check
 -----------------

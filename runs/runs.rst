@@ -150,3 +150,23 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 26,512 cells
      - ``2026-12-22-signoff-both-levels.rst``
+   * - clean rebuild, reset crossings mended, ECO margin 15 ps, mesh at a quarter bump pitch
+     - d2drx
+     - route, eco, final
+     - +51.3 (sign-off +40.8)
+     - 0
+     - +8.0 (shift after ECO +15.1; sign-off +8.0)
+     - 0
+     - 0
+     - 15,972 cells synthesized
+     - ``2026-12-22-clean-rebuild-signoff.rst``, picture ``2026-12-22-top-final.png``
+   * - clean rebuild, outline frozen
+     - rx_module
+     - route, final
+     - +37.4 (sign-off +40.9)
+     - 0
+     - +8.6 (sign-off +8.3)
+     - 0
+     - 0
+     - 23,588 cells synthesized, 52.8%
+     - ``2026-12-22-clean-rebuild-signoff.rst``
