@@ -69,11 +69,14 @@ Known weaknesses, found by the tests and by reading:
   until the next window end. The specification allows it.
 - Mutants that survive at the partition: a repair map with skip0 above skip1 (the sequencer never sends
   one), the `MAP` register's flit field, which lags one cycle after a load and which no test reads in
-  that cycle, and two reset mutants that no output shows after a reset of one cycle or more. At the top:
+  that cycle, and two reset mutants that, by reading, no output shows after a reset of one cycle or more
+(sign-off's proof did not settle them). At the top:
   the 16-bit count of logged events saturating, lane station 3's lock stuck high, and two mutants of the
   sequencer's four-failure rule.
 - The top's shift-mode hold depends on the ECO stage, since the clock trees are built for the functional
-  mode only.
+  mode only. The stage times both corners in one session and pads to 15 ps, because sign-off, one corner
+  at a time, saw one path 7.6 ps worse than the stage did.
+- The top's drop analysis loads each partition's 20.3 mW at one point, not over its supply pins.
 
 ## Using it
 
