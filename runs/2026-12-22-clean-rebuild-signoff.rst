@@ -101,5 +101,9 @@ The project's own checks (``make checks flat-timing reset-check``) on the final 
 
 The CI command (``make ci-all``) passed in a fresh clone of commit 9495ea9, 10 steps in 16 minutes.
 
+``make signoff THREADS=8`` in a fresh clone of commit 6bfb715 then rebuilt both levels and passed in 80
+minutes: SIGNOFF PASS for rx_module (28 checks, its record compared) and d2drx (30), with the same
+slack, and every own check, flat timing included (``excerpts/2026-12-22-make-signoff-clean.txt``).
+
 Not checked here: the top's drop with the partitions' own current maps (sign-off loads each partition's
 power at one point), and any run at a different thread count.

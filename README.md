@@ -55,9 +55,10 @@ spine width and the channel in `flow/d2drx.tcl`.
 | d2drx | SIGNOFF PASS | 29 pass | 98.2%, 94.0% | 28 of 30, 18 of 20 |
 
 The own checks (`make checks flat-timing reset-check`) pass: scan shift through every chain, SLVT share,
-utilization, channels, clock report, flat timing and the four-state reset check. `make signoff` runs
-the same commands in one call; this time they were run one after the other at 8 threads (`make all`, the
-two sign-off runs, then the own checks), not as one `make signoff` call. The record is
+utilization, channels, clock report, flat timing and the four-state reset check. `make signoff
+THREADS=8` was then run in a fresh clone of commit 6bfb715 and passed in 80 minutes: SIGNOFF PASS for
+`rx_module` (28 checks, record included) and `d2drx` (30), and every own check
+(`runs/excerpts/2026-12-22-make-signoff-clean.txt`). The record is
 `runs/2026-12-22-clean-rebuild-signoff.rst`.
 
 Known weaknesses, found by the tests and by reading:
