@@ -24,3 +24,10 @@ proc hook_hold_options {} {
   upvar #0 hold_options options
   lappend options -hold_missed_only
 }
+
+# Timing as sign-off reads it, for the top's hold ECO. The router's timer lets inputs of a gate that carry
+# one signal switch together, which made some AND-OR gates of the register port up to 8 ps faster than
+# sign-off's timer, which takes the inputs one by one.
+proc hook_signoff_timing {} {
+  set_joint_inputs 0
+}
