@@ -36,9 +36,9 @@ proc block_view {name kind {corner ""}} {
 }
 
 # The layout is timed at the slow corner for setup and the fast one for hold.
-proc read_corners {} {
-  define_corners slow fast
-  foreach corner {slow fast} {
+proc read_corners {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
     foreach block $::block_names { read_liberty -corner $corner [block_view $block lib $corner] }
   }

@@ -56,6 +56,7 @@ foreach item $sram_clocks {
   }
   set box [[$clock_pin getInst] getBBox]
   set nearest $root_net
+  set nearest_driver NULL
   set best 1e18
   dict for {name leaf} $leaves {
     lassign $leaf net driver
@@ -64,9 +65,16 @@ foreach item $sram_clocks {
     if {$distance < $best} {
       set best $distance
       set nearest $net
+      set nearest_driver $driver
     }
   }
   $clock_pin connect $nearest
+
+  # The SRAM's clock pin loads its leaf like several flops, and a leaf sized for flops alone left 21
+  # clock pins at 62 ps of slew against the 60 ps limit, so the leaf takes the largest clock buffer.
+  if {$nearest_driver ne "NULL"} {
+    $nearest_driver swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  }
 }
 
 foreach item $early_pins {
@@ -154,6 +162,15 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_buffer_step 0.0
 read_constraints
 estimate_parasitics -placement
+
+# In the shift mode the test mux passes clk_core on to clk_reg's tree. Its input hangs on the port's own
+# net, as the divider does, behind clock buffers that stand in for the divider's clock-to-output delay,
+# so that clk_reg's registers are clocked in the shift mode about where they are in the functional one.
+if {[info exists test_clock_delay]} {
+  dict for {pin count} $test_clock_delay {
+    for {set index 0} {$index < $count} {incr index} { delay_clock $pin load test_clock_$index }
+  }
+}
 if {[info exists delayed_clocks]} {
   dict for {clock pin} $delayed_clocks {
     close_clock_gap $clock $pin driver [list mean_clock_arrival $clock]
