@@ -197,13 +197,14 @@ include model/murphi/murphi.mk
 include scripts/checks.mk
 include tools/reset_check.mk
 
-# Every level from its sources to GDS, the sign-off command on each, then the project's own checks.
+# Every level from its sources to GDS, the sign-off command on each with its figures recorded, then the
+# project's own checks and the cell counts.
 .PHONY: signoff
 signoff: rx_module d2drx
 	@status=0; \
-	signoff run signoff/rx_module.toml -j $(THREADS) || status=1; \
-	signoff run signoff/d2drx.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks flat-timing reset-check || status=1; \
+	signoff run signoff/rx_module.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/d2drx.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory checks flat-timing reset-check cell-count || status=1; \
 	exit $$status
 
 # A picture of a level's layout with its cells coloured by unit: make picture LEVEL=rx_module STAGE=place

@@ -9,9 +9,9 @@ endif
 PARTITION_LEF := $(BUILD)/rx_module/rx_module.lef
 
 .PHONY: checks checks-selftest scan-shift scan-shift-selftest layout-targets layout-targets-selftest clock-report \
-  flat-timing flat-timing-selftest
+  flat-timing flat-timing-selftest cell-count cell-count-selftest
 checks: scan-shift layout-targets clock-report
-checks-selftest: scan-shift-selftest layout-targets-selftest
+checks-selftest: scan-shift-selftest layout-targets-selftest cell-count-selftest
 
 scan-shift:
 	@status=0; \
@@ -65,6 +65,26 @@ layout-targets-selftest:
 	$(call expect_fail,python3 scripts/check_channel.py $(SELFTEST)/d2drx_channel.def --lef $(PARTITION_LEF),$(SELFTEST)/channel.log,^FAIL channel,channel fails with the far pair 6 um further north); \
 	$(call expect_fail,DESIGN=rx_module BUILD_DIR=$(abspath $(BUILD))/rx_module DEF=$(abspath $(BUILD))/rx_module/place.def \
 	  $(PNR) scripts/clock_report.tcl,$(SELFTEST)/clock.log,^FAIL clk_core,clock report fails on the placement before the tree); \
+	exit $$failed
+
+# Cell counts
+# Each level's synthesized and placed cells by category, into its reports folder. The top's report adds
+# the partition's column and the whole die.
+cell_count = mkdir -p $(BUILD)/$(1)/reports; \
+  python3 scripts/cell_count.py $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/final.def $(2) > $(BUILD)/$(1)/reports/cell_count.txt; \
+  result=$$?; cat $(BUILD)/$(1)/reports/cell_count.txt; [ $$result -eq 0 ]
+
+cell-count:
+	@status=0; \
+	( $(call cell_count,rx_module,) ) || status=1; \
+	( $(call cell_count,d2drx,--partition rx_module $(BUILD)/rx_module/synth.v $(BUILD)/rx_module/final.def) ) || status=1; \
+	exit $$status
+
+# A layout instance renamed to a prefix that no stage gives must stop the count.
+cell-count-selftest:
+	@mkdir -p $(SELFTEST); failed=0; \
+	sed -E '0,/^( *)- hold([0-9]+) /s//\1- detour\2 /' $(BUILD)/rx_module/final.def > $(SELFTEST)/rx_module_cell_count.def || exit 1; \
+	$(call expect_fail,python3 scripts/cell_count.py $(BUILD)/rx_module/synth.v $(SELFTEST)/rx_module_cell_count.def,$(SELFTEST)/cell_count.log,^FAIL cell count .*: detour[0-9]* .*: no category,cell count fails on an instance named by no stage); \
 	exit $$failed
 
 # Flat timing of both levels
