@@ -133,3 +133,176 @@ Findings of the second review
      - One outstanding request per module per die; the receive queue holds all of them and their
        answers, so ready never waits for a transmission; answers go first in the transmit queue.
      - sideband model with finite queues; bench run ``test=cross``
+
+Findings on the link-up change
+------------------------------
+
+The change to link-up was reviewed in the same way before its RTL was written. It covers the measurement
+window, the sparing of lanes at the start, the give-up rule and the automatic repair rule in *Interface*
+(Link training and alignment) and *Sideband protocol* (Deadline rule, Training).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - With ``DESKEW_DEPTH`` 7, 71 lanes arrive over cycles t to t + 2 and lane 5 of module 1 at t - 7. Its
+       marker opens the window t - 7 to t - 1, no lane 0 qualifies and the window is dropped. The ignore
+       time t to t + 15 swallows the other 71 markers, and lane 5 opens the next window at t + 25, so the
+       port never comes up. A lane 12 cycles late does the same whenever the measurement starts between
+       the train and that lane. If the early lane is lane 0 of module 3, it qualifies alone, the latest
+       arrival is t - 7 and every other lane fails, at every port measurement. A payload word 0xA5C3 still
+       on the lanes when the measurement starts (nothing keeps the tail of data off the pins) gives a
+       wrong phase: at t - 3 on lane 4 of module 2, with the train over t to t + 5, the window ends at
+       t + 3 and the lanes at t + 4 and t + 5 fail. Lone alignment keeps that phase, so a module with three
+       such lanes gives up for good and one with two uses both spares.
+     - serious
+     - The measurement observes one marker period plus a deskew window from the first marker, counts
+       each lane once, and measures on the span of ``DESKEW_DEPTH`` cycles that holds the most lanes, ties
+       to the earlier span. Lanes outside it are judged by the alignment. It starts 32 cycles after the
+       last training exchange and is dropped, to open again on the next marker, when the span holds fewer
+       than 16 lanes or the number vote fails. It opens only at the head of a marker train.
+     - bench run ``test=link_faults``, cases "early and late lanes" (lane 5 of module 1 ``DESKEW_DEPTH``
+       cycles early and lane 12 of module 3 twelve cycles late, both spared), "stray marker word on lane 4
+       of module 2" and "stray marker word" (on lane 0 of module 0, three cycles before the measured
+       marker). The last case first failed: every module failed four alignments before the port was
+       measured again, because the observation had opened in the middle of a train. An observation now
+       opens only on a marker after ``DESKEW_DEPTH`` quiet cycles, and all three cases pass. A measurement that starts between the train and a late lane, and an
+       early lane 0 that qualifies alone, are not covered by a run.
+   * - 18
+     - Lane 9 of module 2 stuck at zero gives the PHY nothing to lock to, and ``phy_rx_ready[2]`` means word
+       lock on every lane of the module, so it stays low. Module 2 never sends ``TRAIN_REQ``, and the
+       measurement waits until all four training exchanges are complete, so modules 0, 1 and 3 never come
+       up either. This is the case that the change set out to fix. A module whose lock is lost for good
+       holds the port down the same way, which contradicts the closing statement that the port comes up
+       whenever one module can align.
+     - serious
+     - ``phy_rx_ready`` is stated as the module's receive lock, which a dead lane does not drop. The port
+       is measured once every module with lock has finished its training exchange, and a module that gains
+       lock later is aligned alone.
+     - bench run ``test=link_faults``, cases "lane 9 of module 2" (lane 9 dead with ``phy_rx_ready[2]``
+       high) and "module 2 without lock" (``phy_rx_ready[2]`` low from before link-up)
+   * - 19
+     - The spare monitor predicts each bit from the bits 15 and 14 places before it, so a lane stuck at
+       zero never mismatches, and a skipped data lane keeps its last grade (good after reset). Module 2
+       starts with (9, 16) for dead lane 9. At a window end spare 16 shows one byte error and lane 3 is
+       failing. The ranking replaces the good skipped lane with the lower count, lane 9 (0 errors), and
+       automatic repair moves to (3, 16), which puts the dead lane back in service with one bad symbol in
+       every codeword. A dead spare 17 that the start kept skipped is chosen the same way. With two dead
+       lanes started as (9, 12), both good at 0 errors, the tie replaces lane 12, and the next window trades
+       it for lane 9, which then stays in service.
+     - serious
+     - As proposed: an all-zero checked beat counts two errors in the spare monitor, and the classifier
+       grades the lanes that failed the alignment failing when the start applies.
+     - bench run ``test=link_faults`` covers both parts of the fix. Dead spares read as skipped and failing
+       in case "spare lanes", and a spared data lane reads as failing in case "lane 9 of module 2". Automatic
+       repair with dead lanes is not covered by a run.
+   * - 20
+     - The give-up rule cannot be built or checked from the text. Module 2 gives up with lanes 3, 9 and 12
+       failed, and the far die then sends ``TRAIN_REQ`` for it. *Sideband protocol* (Exchanges) answers
+       after ``align_start``, and the give-up text keeps the failed lanes only because no ``align_start``
+       is sent, while the new port table holds ``align_fail`` until the next result. So ``STATUS`` either
+       keeps or loses the lanes. It is not said whether a fourth failure on one or two lanes is spared or
+       gives up, whether the count restarts when a retrain command brings the module back (or it gives up
+       again on its next failure), or that clearing and setting link enable, which a register reset
+       followed by a write of ``CONTROL`` does, retrains a module that gave up.
+     - serious
+     - ``align_fail`` holds until the next alignment result. A failure that can be neither skipped by the
+       agreed map nor spared counts. The count restarts on a clean or spared alignment, a retrain command,
+       a core reset and at the give-up. Link enable cleared ends the give-up, as do a retrain command and
+       the moment no module is starting or running.
+     - bench run ``test=link_faults``, cases "three dead lanes" (give-up, far ``TRAIN_REQ`` while given up,
+       link enable cleared and set, retrain command) and "three dead lanes before a register reset"
+   * - 21
+     - The models no longer describe the protocol. The sideband model starts every module with the map
+       that both dies last agreed, while a start now carries a map made from the failed lanes. A module that
+       gave up answers a far ``TRAIN_REQ`` and stays down, a state the model lacks, and its liveness check
+       (every module can reach running) is false for such a module. The automatic repair rule (no map
+       pending, never the agreed map) is not modelled either. The results in *Sideband protocol* (Models)
+       still stand for the old rules.
+     - serious
+     - The sideband model gained the free start map, alignment failures with the give-up state and its
+       return, and the automatic repair rule (see *Sideband protocol*, Models). It was changed alongside
+       the RTL, not before it.
+     - sideband model, with the result given in *Sideband protocol* (Models), and bench run
+       ``test=link_faults``
+   * - 22
+     - The start map is chosen by position, not by health. Module 1 runs with (3, 9) after two repairs,
+       and spare 17 then dies. The single failed lane is paired with the lower skip, (3, 17), and lane 9
+       returns to service even if the classifier grades it failing and lane 3 recovered. With (16, 17) and
+       dead lane 9 the start gives (9, 16) and puts spare 17 in service although the monitor grades it
+       marginal and spare 16 good.
+     - minor
+     - Not changed. The spine holds no lane grades, so the choice stays by position and is stated as such
+       in *Sideband protocol* (Training). Listed in the README's known weaknesses.
+     - bench run ``test=link_faults``, cases "dead spare with both skips on data lanes" and "dead lane with
+       a marginal spare"
+   * - 23
+     - The spared lanes are those of the second alignment alone. Lane 3 of module 0 misses a marker in the
+       first alignment and lane 12 in the second. Lane 12 takes a spare after one miss, which the second
+       chance was meant to prevent. A module started as (9, 16) for dead lane 9 fails on lane 9 at every
+       later retrain, although the agreed map already skips it, and needs a second training round each
+       time.
+     - minor
+     - As proposed: only lanes that failed the alignment before as well are spared, and failed lanes that
+       the agreed map skips count as passed.
+     - bench run ``test=retrain``, cases "a different lane in each alignment" (lanes 3 and 12 of module 3)
+       and "lane 5 of module 1 missing every marker" (spared at its second failure), and bench run
+       ``test=link_faults``, case "module 2 after a far training request" (started with lane 9 spared)
+   * - 24
+     - The agreed-map rule stops only an identical second request. With a window of 16 flits (exponent 0),
+       lane 3 fails at window end W with spare 16 at 2 errors and spare 17 at 0, and (3, 16) is acknowledged
+       for a flit N 64 flits ahead. The window ends before N are still graded against (16, 17). At the last
+       of them spare 16 shows 0 errors and spare 17 one, so its candidate is (3, 17). After N that candidate
+       differs from the agreed map and is requested, and lane 3 is repaired twice.
+     - minor
+     - An armed candidate is dropped when a repair or start applies, a window end within 32 cycles after
+       that is ignored, and the agreed map is never requested. The first bench run of the rules without
+       the 32-cycle rule repaired lane 5 twice at 16-flit windows, from a window that ended four flits
+       before N.
+     - bench run ``test=ranking``, part auto_repair (window exponents 0 to 4, with the PRBS flips moving
+       from spare 16 to spare 17)
+   * - 25
+     - The flit number rests on one lane per module and is unchecked when only one lane 0 qualifies. With
+       lane 0 dead on modules 1 to 3 and bit 8 of lane 0 of module 0 stuck at one, that lane still shows
+       0xA5C3 and reads beat 1 as N + 0x100, a multiple of 16, for every N with bit 8 clear. Every lane of
+       the port then fails its beat 1 check and the port is measured again, once per training round, until
+       a marker with bit 8 set comes. With four qualifying lanes split two against two, the lower pair wins
+       without a check.
+     - minor
+     - As proposed, with lanes 0 and 1 of every module. A lone qualifying lane is still taken unchecked, as
+       *Sideband protocol* (Training) states.
+     - Not covered by a run. The far-die model has no stuck bit, and case "lane 0 of module 0" of bench run
+       ``test=link_faults`` only takes the flit number from the other lanes 0 and 1.
+   * - 26
+     - A module that gave up reads as down (0) in ``LINK_STATUS``, the same as a module in the quiet time.
+       The stop is "logged as a module event", but no log holds module events (the event log holds
+       corrected symbols). A start that spares lanes changes the map without an entry in
+       ``REPAIR_STATUS`` or an interrupt, so software cannot tell that a spare was used. The state table
+       enters aligned on ``align_point``, but the failed lanes are known only with ``align_done``.
+     - minor
+     - As proposed: ``LINK_STATUS`` [12:9] shows a module that gave up, ``IRQ_STATUS`` [11:8] is its
+       interrupt, ``REPAIR_STATUS`` result 6 records a start that spares lanes, and the state table enters
+       aligned on ``align_done``.
+     - bench run ``test=link_faults`` reads ``LINK_STATUS`` [12:9], ``IRQ_STATUS`` [11:8] and
+       ``REPAIR_STATUS`` result 6 after each case, and bench run ``test=retrain`` reads result 6 for lane 5 of
+       module 1. The entry to aligned on ``align_done`` is not checked on its own.
+   * - 27
+     - Three rules a testbench needs are wrong or open. A lane that shows no marker in the window is said
+       to fail, but when the measurement starts during a train, a lane whose marker came just before the
+       window still holds it at the align point and passes. "After any window the spine ignores markers
+       for 16 cycles" reads as if it followed a successful window too. The 13-cycle latency counts from
+       the port's latest lane, which is now the latest lane seen in the window and can be a lane that
+       fails its beat 1 check and is spared. Counted from the latest lane in service, the figure reads 14
+       or more.
+     - minor
+     - As proposed, except that no ignore time remains: a dropped observation opens again on the next
+       marker.
+     - bench run ``test=link_faults`` checks the 13-cycle latency after every case, counted from the latest
+       lane in the measured span. A measurement that starts mid-train and a latest lane with a bad beat 1 are
+       not covered by a run.

@@ -151,7 +151,9 @@ any non-zero start) on every lane that the map in force skips. The spare monitor
 from the 15 bits received before it and counts each byte that holds a mismatch as one error of that
 lane. One flipped bit therefore shows as one to three byte errors. The monitor starts to check a lane
 only after it has received 15 bits of that lane while the lane is skipped and the module is running, so the
-bits sent before a repair or during training count nothing.
+bits sent before a repair or during training count nothing. PRBS-15 never sends 15 zeros in a row,
+so a checked beat that is all zeros counts as two errors whatever was predicted, and a lane stuck at zero
+shows as failing.
 
 Fabric stream
 -------------
@@ -177,13 +179,39 @@ Link training and alignment
 The port keeps one flit phase and one 32-bit flit number for all modules. A flit's number belongs
 to the cycle in which every lane of every module reads that flit's beat 0 out of its deskew FIFO.
 
-At link-up the spine watches the lane words that it registers beside each partition. It takes the
-cycle in which a marker has been seen on all 72 lanes, with the first and the last of them at most
-``DESKEW_DEPTH - 1`` cycles apart, as the port's latest arrival. It then sets the flit number from
-beat 1 of that marker and the flit phase so that the next marker (16 flits later) is read out one
-cycle after it arrives on the latest lane. A lane that arrives s cycles before the latest lane holds
-its marker for s + 1 cycles, so ``DESKEW_DEPTH`` entries absorb up to ``DESKEW_DEPTH - 1`` cycles of
-port-wide skew.
+At link-up the spine watches the lane words that it registers beside each partition. The measurement
+starts 32 cycles after the last training exchange of the modules that have lock is complete, so that no
+word sent before the far die's training flits is still on its way. The first marker word that follows
+``DESKEW_DEPTH`` cycles without one, so the head of a marker train, then opens an
+observation of 32 + ``DESKEW_DEPTH`` - 1 cycles, one marker period and a deskew window, which ends early
+in the cycle in which all 72 lanes have arrived. Each lane counts once, with its first marker word in the
+observation. The spine takes the span of ``DESKEW_DEPTH`` consecutive cycles that holds the most lanes,
+the earlier one on a tie, and the last cycle in that span in which a lane arrived is the port's latest
+arrival. The lanes that arrived in the span are the measured lanes. A lane outside the span is judged
+only by the alignment that follows, so a dead lane, one skewed by more than ``DESKEW_DEPTH - 1`` cycles
+or a stray ``0xA5C3`` word does not decide the phase.
+
+The flit number is read from beat 1 of the marker on lanes 0 and 1 of each module. Such a lane qualifies
+when it is a measured lane and its beat 1 is a multiple of 16. The number held by the most qualifying
+lanes is taken, the lowest lane on a tie, and it must be held by at least two of them unless only one
+lane qualifies. The observation is dropped when the span holds fewer than 16 lanes, when no lane
+qualifies, or when two or more qualify and no two agree. The next train after a dropped observation
+opens a new one. Otherwise the spine sets the flit number from that beat 1 and the flit
+phase so that a later marker is read out one cycle after it arrives on the latest lane. A lane that
+arrives s cycles before the latest lane holds its marker for s + 1 cycles, so ``DESKEW_DEPTH`` entries
+absorb up to ``DESKEW_DEPTH - 1`` cycles of port-wide skew. Latency (see above) counts from the latest
+arrival that the measurement used.
+
+For example, with ``DESKEW_DEPTH`` 7, lane 9 of module 2 stuck at zero and the other 71 lanes arriving
+over cycles t to t + 2, the best span is t to t + 6 with 71 lanes, the latest arrival is t + 2, and the
+eight lanes 0 and 1 agree on the number. Module 2 then fails its alignment on lane 9 alone, and the
+sequencer spares the lane (see *Sideband protocol*, Training). A stray marker word three cycles before
+t on one lane changes nothing: that lane counts at t - 3, the best span becomes t - 3 to t + 3, and
+its latest arrival is still t + 2.
+
+``phy_rx_ready`` of a module is the PHY's receive lock for that module (its forwarded clock and word
+alignment). It must not depend on any single data or spare lane, so a lane stuck at zero leaves it high.
+A module without lock is left out of the measurement and is aligned alone once it gains lock.
 
 A module that retrains while others run is realigned to the running phase and number. The spine
 sends it ``align_point`` with the read-out of a flit whose number is a multiple of 16, and every lane
@@ -209,7 +237,7 @@ Module states
      - nothing
    * - aligned
      - 1
-     - ``align_point`` with no failed lane
+     - ``align_done`` with at most two failed lanes
      - nothing
    * - running
      - 2
@@ -313,7 +341,8 @@ Byte addresses. Registers marked *reg* are in the register domain and are reset 
      - ``LINK_STATUS``
      - RO
      - core
-     - [2m+1:2m] module m state (down 0, training 1, starting 2, running 3), [8] port aligned
+     - [2m+1:2m] module m state (down 0, training 1, starting 2, running 3), [8] port aligned,
+       [9+m] module m gave up after four failed alignments
    * - 0x0024
      - ``FLIT_NUMBER``
      - RO
@@ -324,7 +353,8 @@ Byte addresses. Registers marked *reg* are in the register domain and are reset 
      - RO
      - core
      - [1:0] module of the last repair, [11:2] its map, [27:12] its flit number, [30:28] result
-       (0 none, 1 pending, 2 applied, 3 refused, 4 dropped for a retrain, 5 late acknowledgement)
+       (0 none, 1 pending, 2 applied, 3 refused, 4 dropped for a retrain, 5 late acknowledgement,
+       6 lanes spared at a start)
    * - 0x002C
      - ``SIDEBAND_ERRORS``
      - RO
@@ -415,9 +445,19 @@ Counting runs while the module is running. For each flit:
 Counts saturate (corrected 8 bits, uncorrectable 4 bits, module counts 14 bits). A window lasts
 ``2^(k+4)`` running flits. On the last flit of a window the counters' values, without that flit's
 own increments, are written to the snapshot memory and the counters restart from that flit's
-increments, so no error is lost. A window whose length is lowered below its flit count ends on the
-next flit. The window timer and the window number restart only at a core reset; while the module is not
-running the timer waits.
+increments, so no error is lost. The window timer and the window number restart only at a core reset;
+while the module is not running the timer waits.
+
+Each flit is judged against the window length in force when it is counted, and a window ends on the
+first flit that brings its count to that length or beyond. A write to ``MODULE_WINDOW`` applies from the
+first flit whose first half is presented at ``fab_data`` four or more cycles after the edge that presents
+the write response (``reg_bvalid``). At the partition pins it applies from the first flit whose
+``payload_valid`` pulse comes two or more cycles after the new ``cfg_window_exp``. A length raised before
+the last flit of a window therefore lets that window run on to the new length, and a length lowered to
+or below the flits already counted ends the window on the next flit. For example, when a 16-flit window
+is raised to 32 from its 16th flit, that window lasts 32 flits. Raised from the flit after, the window
+ends at 16 and the next one lasts 32. Every flit counts in exactly one window whatever the length, so a
+change loses or repeats no error.
 
 Snapshot word (256 bits):
 
@@ -454,7 +494,8 @@ At each window end every lane in service (not skipped) gets a grade from the cou
 It is failing if a failing threshold is reached (count at least the threshold, with a non-zero
 threshold), else marginal if a marginal threshold is reached, else good. A skipped spare lane (16 or
 17) is graded from its spare monitor counts in the same way. A skipped data lane keeps its last grade.
-After reset every lane is good.
+After reset every lane is good. When a start applies, each lane that failed the alignment before it is
+graded failing, so a lane that was spared at the start is never proposed to return to service.
 
 ``spare_candidate`` is ``{valid, skip1[4:0], skip0[4:0]}``, in the same order as ``repair_map``. It is computed within 32 cycles after each
 window end from the map in force. Each failing lane in service, worst first (higher uncorrectable
@@ -527,7 +568,7 @@ before use except ``clk_core``, ``scan_in`` and ``scan_en``, and all outputs lea
      - pulse after an alignment
    * - ``align_fail[17:0]``
      - out
-     - lanes that failed that alignment, held until ``align_start``
+     - lanes that failed that alignment, held until the next alignment's result
    * - ``repair_map[9:0]``, ``repair_flit[15:0]``, ``repair_load``
      - in
      - pending map ``{skip1, skip0}`` that takes effect on the flit whose number's bits 15:0 equal

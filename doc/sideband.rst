@@ -148,7 +148,14 @@ module is retrained, which also retrains it on the far die.
 
 After a ``REFUSE`` of a start we send a new ``START_REQ`` with a new N at once. After a ``REFUSE`` of a
 repair we record result 3 and, with automatic repair, the lane ranking proposes again after the next
-window end.
+window end. With automatic repair, the sequencer reads a valid ``spare_candidate`` two 32-cycle ticks
+after each window end, once the module is running with no request of its own waiting or outstanding and
+no map pending. A candidate is computed against the map in force at its window end, so one that was
+armed before a repair took effect is stale. The sequencer therefore drops an armed candidate when a
+repair or start applies, and ignores a window end that reaches it within 32 cycles after that, because
+the window's last flit may still have been read on the old map (the decoders put about ten cycles between
+the switch and the window end of a flit read just before it). It never requests the map that both dies
+last agreed for the module. Without these rules one failing lane could be repaired twice.
 
 Queues and priorities
 ~~~~~~~~~~~~~~~~~~~~~
@@ -210,13 +217,15 @@ The outcome for every meeting of requests on one module:
 Training
 --------
 
-At link-up, after a core reset with link enable set, and after a port retrain, every module is stopped
-with ``align_start`` and gets a ``TRAIN_REQ``. When all four training exchanges are complete, the flit
-counter measures the port as described in the interface's section on link training: the cycle in which
-the marker has been seen on all 72 lanes within ``DESKEW_DEPTH - 1`` cycles is the latest arrival, beat
-1 on lane 0 of module 0 gives the flit number, and the phase is set so that the next marker, 16 flits
-later, reaches the partition pins together with its ``flit_sync``. That ``flit_sync`` carries
-``align_point`` to every module. The upper 16 bits of the flit number restart at zero.
+At link-up, after a core reset with link enable set, every module is stopped
+with ``align_start`` and gets a ``TRAIN_REQ``. When the training exchanges of all modules that have lock
+are complete, the flit counter measures the port as described in the interface's section on link
+training: the latest marker arrival in the span of ``DESKEW_DEPTH`` cycles that holds the most lanes, with
+the flit number that most of the lanes 0 and 1 in that span agree on. The phase is set so that a later
+marker reaches the partition pins together with its ``flit_sync``, and that ``flit_sync`` carries
+``align_point`` to every module whose exchange is complete. The upper 16 bits of the flit number restart
+at zero. Lanes that were not measured, dead lanes among them, do not hold the port back. They fail the
+alignment or pass it on their own, and a module without lock is aligned alone later.
 
 A module that trains while another is aligned, starting or running is aligned alone to the running
 phase. After its training exchange, the flit counter skips the next flit whose number is a multiple of
@@ -230,10 +239,38 @@ reset), and on its ``ACK`` we load that map for flit N while the partition is al
 starts delivering with flit N, and the far die sends data from flit N on. The start therefore sets the
 same map on both dies after every training, whatever happened before.
 
-After ``align_done`` with failed lanes, the module is retrained with a ``TRAIN_REQ`` whose mask is the
-failed lanes. After four failures in a row of one module while another module is starting or running,
-the whole port is retrained. When no module is aligned, starting or running, the next alignment is a
-port measurement.
+An alignment whose failed lanes the agreed map already skips counts as clean, so a module started
+with a spared lane needs no extra round at a later training. After ``align_done`` with other failed lanes,
+the module is retrained with a ``TRAIN_REQ`` whose mask is the failed lanes, so a lane that merely missed
+one marker gets a second chance without using a spare. When the next alignment fails only on lanes that
+also failed the one before, and on at most two, those lanes are spared: the module is started as after a
+clean alignment, but the start map skips them. Two failed lanes make the map ``(skip0, skip1)`` of those
+two. One failed lane is paired with the agreed map's lower skip, which is a spare unless an earlier repair
+placed a data lane there. For example, with the agreed map (16, 17) a dead lane 9 gives (9, 16), so spare
+17 carries lane data, and with (5, 16) it gives (5, 9). The spine holds no lane grades, so the choice goes
+by position. The partition accepts an alignment with at most two failed lanes, delivers nothing while it
+waits for the start, and runs once the start map applies. The far die acknowledges the map with the start,
+so both dies skip the same lanes. The acknowledged start is recorded in ``REPAIR_STATUS`` with result 6
+(spared at a start), and the partition grades the spared lanes failing, so that the lane ranking never
+returns them to service.
+
+Any other failed alignment counts as a failure, and the module is retrained again. The count restarts at
+a clean or spared alignment, a retrain command, a core reset and at every fourth failure, whether the
+module gives up there or the port is measured again. At the fourth
+failure in a row, a module gives up if another module is starting or running: it goes down, shows its
+bit in ``LINK_STATUS`` [12:9] and ``IRQ_STATUS`` [11:8] (left running or failed training), and keeps the
+failed lanes in ``align_fail`` and its ``STATUS`` register, which hold them until the next alignment
+result. It stays down, and requests no training, until a retrain command names it, link enable is cleared,
+a core reset, or no module is starting or running any more, after which it trains with the rest of the
+port. A far ``TRAIN_REQ`` for it is answered with ``TRAIN_ACK`` and leaves it down. At a fourth failure
+while no other module is starting or running, the module retrains and the port is measured again.
+When no module is aligned, starting or running, the next alignment is a port measurement.
+
+So a module comes up with up to two lanes that fail alignment at link-up, spares or data lanes, and gives
+up with three or more, while the other modules come up and run. The port comes up when one module can
+align, at least 16 lanes are measured and at least one of the eight lanes 0 and 1 shows the marker.
+Where only one of those lanes qualifies, its number is taken unchecked, and a wrong number fails every
+lane's check, so the port is measured again.
 
 We never send ``align_point`` to a module while a map that we loaded into its partition can still take
 effect, that is until flit N of the last load is ``SYNC_DELAY + 1`` flits behind the flit counter,
@@ -305,9 +342,10 @@ Both models are in ``model/murphi`` and run with ``make model``.
      - both dies use the same map on every flit that we deliver, the sequencer and its partition agree,
        answers match outstanding requests (any unexpected message is an error), no answer slot is
        ever needed twice, no acknowledgement in the protocol is late, no loaded map misses its flit,
-       no queue overflows, no deadlock, and from every state every module can reach running
-     - 2,151,631 states
-     - no error, 90 s on two threads
+       no queue overflows, a running module with no map on its way uses the agreed map, no deadlock,
+       and from every state every module can reach running, a module that gave up included
+     - 4,338,320 states
+     - no error, 224 s on two threads
    * - ``repair_pipeline``
      - cycle by cycle from the sequencer's decode stage through the stations and the partition's
        input registers, pending register and mux, against the flit counter: every beat read out while
@@ -316,14 +354,27 @@ Both models are in ``model/murphi`` and run with ``make model``.
      - 24,851 states
      - no error, 1 s
 
-The message model has two modules, message delay chosen freely up to one flit (``DELAY``), a load time
-of one flit, D = 2 and a lead of 2, so that a request that waited is refused. It includes the far
-die's ``TRAIN_REQ`` at any time, loss of lane lock, core resets of our die with the quiet time, and the
-far die's timeout. It leaves out the port measurement and the policy of port retrains (modules are
-aligned one at a time whenever the far die sends training flits), flit numbers other than their
-distance to N, register commands other than repairs, and resets of the far die. A run with ``DELAY``
-of 2 flits (16,557,602 states, 242 s, safety properties only) found no error either; with the liveness
-check it takes too long for ``make model``.
+The message model has two modules, two maps, message delay chosen freely up to one flit (``DELAY``), a
+load time of one flit, D = 2 and a lead of 2, so that a request that waited is refused. It includes the
+far die's ``TRAIN_REQ`` at any time, loss of lane lock, core resets of our die with the quiet time, and
+the far die's timeout. Every alignment can pass or fail, and a start asks for either map, so a start that
+spares lanes is covered. A module gives up at its second failure in a row instead of its fourth, or at
+any later one, while the other module is starting or running, and it returns on a retrain command or once
+neither module is starting or running. The model's aligned state, in which the start exchange runs,
+counts as starting. The model's failure count stays at its top, where the design restarts it at every
+fourth failure, so the model gives up in more states than the design does. Repairs ask for any map other
+than the agreed one, which stands for both register and
+automatic repairs.
+
+It leaves out the port measurement and the policy of port retrains (modules are aligned one at a time
+whenever the far die sends training flits), flit numbers other than their distance to N, link enable,
+register commands other than repairs and the retrain of a module that gave up, resets of the far die, and
+the armed candidate of automatic repair. With two maps a stale candidate can only name the agreed map,
+and a model with three maps and the candidate grew past 20 million states without finishing, so the rule
+that drops a candidate when a repair or start applies is not checked by a model. Note that a core reset
+is possible in every state, so the liveness check shows that no state is a trap rather than that a module
+comes back without one. A run with ``DELAY`` of 2 flits on the model before the give-up state (16,557,602
+states, 242 s, safety properties only) found no error either.
 
 The pipeline model has one module, four-bit flit numbers, one station register, and answers arriving
 in any cycle with N from one flit behind to four ahead. It checks with the partition keeping a pending

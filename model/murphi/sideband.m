@@ -2,15 +2,17 @@
 
 const
   MODULES: 2;
+  MAPS: 2;
   CAPACITY: 4;      -- messages in flight each way
   DELAY: 1;         -- flits from entering a transmit slot to being processed
   LOAD: 1;          -- flits from the sequencer to the partition's pending register
   DEADLINE: 2;      -- D = DELAY + LOAD
   LEAD: 2;          -- flits from a request to its proposed flit number; a request that waited a flit is refused
+  GIVE_UP: 2;       -- failed alignments in a row that give up (four in the design)
 
 type
   module_t: scalarset(MODULES);
-  map_t: 0..1;
+  map_t: scalarset(MAPS);
   flit_t: -1..LEAD;     -- flits until a proposed flit N, -1 once N has passed
   age_t: 0..DELAY;
   opcode_t: enum { TRAIN_REQ, TRAIN_ACK, REPAIR_REQ, START_REQ, ACK, REFUSE };
@@ -50,11 +52,12 @@ type
     stale: boolean;
   end;
 
-  sequencer_state_t: enum { DOWN, TRAIN, ALIGN, ALIGNED, STARTING, RUNNING };
+  sequencer_state_t: enum { DOWN, GIVEN_UP, TRAIN, ALIGN, ALIGNED, STARTING, RUNNING };
   partition_state_t: enum { PART_DOWN, PART_ALIGNED, PART_RUNNING };
 
   near_t: record
     state: sequencer_state_t;
+    fails: 0..GIVE_UP-1;
     agreed: map_t;
     partition: partition_state_t;
     map: map_t;
@@ -113,6 +116,15 @@ begin
   request.op := op;
   request.map := map;
   request.flit := flit;
+  request.age := 0;
+end;
+
+procedure queue_training(var request: request_t);
+begin
+  request.state := QUEUED;
+  request.op := TRAIN_REQ;
+  undefine request.map;
+  undefine request.flit;
   request.age := 0;
 end;
 
@@ -183,6 +195,30 @@ begin
   undefine near[m].pending_flit;
 end;
 
+-- LINK_STATUS starting (start exchange or waiting for flit N) or running
+function up(m: module_t): boolean;
+begin
+  return near[m].state = ALIGNED | near[m].state = STARTING | near[m].state = RUNNING;
+end;
+
+function another_up(m: module_t): boolean;
+begin
+  return exists other: module_t do other != m & up(other) endexists;
+end;
+
+procedure alignment_failed(m: module_t);
+begin
+  if near[m].fails = GIVE_UP - 1 & another_up(m) then
+    near[m].state := GIVEN_UP;
+    near[m].fails := 0;
+  else
+    if near[m].fails < GIVE_UP - 1 then
+      near[m].fails := near[m].fails + 1;
+    end;
+    near[m].state := TRAIN;
+  end;
+end;
+
 function near_answer_waiting(): boolean;
 begin
   return exists m: module_t do near[m].answer.valid endexists;
@@ -243,7 +279,8 @@ begin
   quiet := true;
   for m: module_t do
     near[m].state := DOWN;
-    near[m].agreed := 0;
+    near[m].fails := 0;
+    undefine near[m].agreed;
     align_start(m);
     clear_request(near[m].request);
     clear_answer(near[m].answer);
@@ -271,7 +308,8 @@ ruleset far_state: far_state_t; far_map: map_t do
 startstate "power on"
   for m: module_t do
     near[m].state := DOWN;
-    near[m].agreed := 0;
+    near[m].fails := 0;
+    undefine near[m].agreed;
     align_start(m);
     clear_request(near[m].request);
     clear_answer(near[m].answer);
@@ -313,37 +351,59 @@ ruleset m: module_t do
     near[m].state := TRAIN;
   endrule;
 
+  rule "retrain command"
+    near[m].state = GIVEN_UP
+  ==>
+    align_start(m);
+    near[m].state := TRAIN;
+    near[m].fails := 0;
+  endrule;
+
   rule "request training"
     near[m].state = TRAIN & near[m].request.state = IDLE
   ==>
-    queue_request(near[m].request, TRAIN_REQ, 0, 0);
-    undefine near[m].request.map;
-    undefine near[m].request.flit;
+    queue_training(near[m].request);
   endrule;
 
-  -- align after our TRAIN_ACK has reached the far die
+  -- align after our TRAIN_ACK has reached the far die, clean or with lanes to spare
   rule "align"
+    near[m].state = ALIGN & !train_ack_in_flight(m) & far[m].state = FAR_TRAINING
+  ==>
+    near[m].partition := PART_ALIGNED;
+    near[m].state := ALIGNED;
+    near[m].fails := 0;
+  endrule;
+
+  rule "alignment fails"
     near[m].state = ALIGN & !train_ack_in_flight(m)
   ==>
-    if far[m].state = FAR_TRAINING then
-      near[m].partition := PART_ALIGNED;
-      near[m].state := ALIGNED;
-    else
-      near[m].state := TRAIN;
-    end;
+    alignment_failed(m);
   endrule;
 
-  rule "request start"
-    near[m].state = ALIGNED & near[m].request.state = IDLE
+  rule "give-up ends"
+    near[m].state = GIVEN_UP & !exists other: module_t do up(other) endexists
   ==>
-    queue_request(near[m].request, START_REQ, near[m].agreed, LEAD);
+    near[m].state := TRAIN;
   endrule;
 
-  rule "request repair"
-    near[m].state = RUNNING & near[m].request.state = IDLE & !near[m].load & !near[m].pending
-  ==>
-    queue_request(near[m].request, REPAIR_REQ, 1 - near[m].map, LEAD);
-  endrule;
+  -- the map of a start is the agreed one or one that spares failed lanes
+  ruleset start_map: map_t do
+    rule "request start"
+      near[m].state = ALIGNED & near[m].request.state = IDLE
+    ==>
+      queue_request(near[m].request, START_REQ, start_map, LEAD);
+    endrule;
+  endruleset;
+
+  -- a register repair, or an automatic one, which never asks for the agreed map
+  ruleset repair_map: map_t do
+    rule "request repair"
+      near[m].state = RUNNING & near[m].request.state = IDLE & !near[m].load & !near[m].pending
+      & repair_map != near[m].agreed
+    ==>
+      queue_request(near[m].request, REPAIR_REQ, repair_map, LEAD);
+    endrule;
+  endruleset;
 
   rule "send our answer"
     near[m].answer.valid & to_far.count < CAPACITY
@@ -375,12 +435,14 @@ begin
 
   switch message.op
   case TRAIN_REQ:
-    align_start(m);
+    if near[m].state != GIVEN_UP then
+      align_start(m);
+    end;
     if request.state = QUEUED then
       clear_request(request);
     end;
     queue_answer(near[m].answer, TRAIN_ACK, message);
-    if near[m].state != DOWN then
+    if near[m].state != DOWN & near[m].state != GIVEN_UP then
       if request.state = OUTSTANDING & request.op = TRAIN_REQ then
         near[m].state := TRAIN;
       else
@@ -447,9 +509,7 @@ ruleset m: module_t do
   rule "far requests training"
     far[m].request.state = IDLE
   ==>
-    queue_request(far[m].request, TRAIN_REQ, 0, 0);
-    undefine far[m].request.map;
-    undefine far[m].request.flit;
+    queue_training(far[m].request);
   endrule;
 
   rule "far answer"
@@ -462,7 +522,7 @@ ruleset m: module_t do
   rule "far request"
     far[m].request.state = QUEUED & !far_answer_waiting() & to_near.count < CAPACITY
   ==>
-    push(to_near, TRAIN_REQ, m, 0, 0, far[m].request.age, false);
+    push(to_near, TRAIN_REQ, m, far[m].request.map, far[m].request.flit, far[m].request.age, false);
     far[m].request.state := OUTSTANDING;
     undefine far[m].request.age;
   endrule;
@@ -653,5 +713,13 @@ invariant "the sequencer and its partition agree"
   & (near[m].partition = PART_RUNNING -> near[m].state = RUNNING)
   endforall;
 
-liveness "every module can reach running"
+invariant "a running module with no map on its way uses the agreed map"
+  forall m: module_t do
+    (near[m].state = RUNNING & !near[m].load & !near[m].pending) -> near[m].map = near[m].agreed
+  endforall;
+
+liveness "every module can reach running, one that gave up too"
   forall m: module_t do near[m].state = RUNNING endforall;
+
+cover "a module gives up"
+  exists m: module_t do near[m].state = GIVEN_UP endexists;
