@@ -105,6 +105,7 @@ module d2drx (
   logic [3:0]        retrain_command_taken;
   logic [7:0]        status_module_state;
   logic              status_port_aligned;
+  logic [3:0]        status_given_up;
   logic [31:0]       status_flit_number;
   logic [30:0]       status_repair;
   logic [15:0]       status_sideband_errors;
@@ -222,6 +223,7 @@ module d2drx (
     .retrain_command_taken (retrain_command_taken),
     .status_module_state   (status_module_state),
     .status_port_aligned   (status_port_aligned),
+    .status_given_up       (status_given_up),
     .status_flit_number    (status_flit_number),
     .status_repair         (status_repair),
     .status_sideband_errors(status_sideband_errors),
@@ -265,6 +267,7 @@ module d2drx (
     .retrain_command_taken (retrain_command_taken),
     .status_module_state   (status_module_state),
     .status_port_aligned   (status_port_aligned),
+    .status_given_up       (status_given_up),
     .status_repair         (status_repair),
     .status_sideband_errors(status_sideband_errors),
     .event_started         (event_started),
@@ -295,6 +298,13 @@ module d2drx (
     .phy_rx_ready          (boundary_ready)
   );
 
+  // beat 1 of lanes 0 and 1 of every module, for the flit number at link-up
+  logic [127:0] number_words;
+
+  for (genvar index = 0; index < 8; index++) begin : g_number_word
+    assign number_words[16*index +: 16] = boundary_data[288*(index/2) + 16*(index%2) +: 16];
+  end
+
   flit_counter #(
     .STATION_DELAY(0),
     .LANE_DELAY   (1)
@@ -302,7 +312,7 @@ module d2drx (
     .clk_core           (clk_core),
     .rst_n              (core_reset_n),
     .marker             (marker),
-    .number_word        (boundary_data[15:0]),
+    .number_words       (number_words),
     .measure            (measure),
     .align_request      (align_request),
     .measured           (measured),
@@ -333,8 +343,7 @@ module d2drx (
     .sb_tx_ready(sb_tx_ready)
   );
 
-  // Lane grades are read on the register bus, and the flit counter takes the marker's flit number from
-  // lane 0 of module 0, so those outputs stay open.
+  // Lane grades are read on the register bus, so those outputs stay open.
   /* verilator lint_off PINCONNECTEMPTY */
 
   // module 0

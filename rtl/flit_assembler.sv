@@ -36,6 +36,12 @@ module flit_assembler (
   localparam logic [1:0] RUNNING = 2'd2;
 
   // module state
+  // An alignment with up to two failed lanes is kept, since the start map can skip them.
+  logic [17:0] fail_rest;
+  logic        fail_spareable;
+
+  assign fail_rest = align_fail & (align_fail - 18'd1);
+  assign fail_spareable = (fail_rest & (fail_rest - 18'd1)) == 18'd0;
   assign flush = align_start || !lane_ready;
   assign delivering = state == RUNNING && !flush;
 
@@ -45,7 +51,7 @@ module flit_assembler (
     end else if (flush) begin
       state <= DOWN;
     end else if (align_done) begin
-      state <= (|align_fail) ? DOWN : ALIGNED;
+      state <= fail_spareable ? ALIGNED : DOWN;
     end else if (map_apply && state == ALIGNED) begin
       state <= RUNNING;
     end

@@ -8,6 +8,8 @@ module lane_classifier (
 
   input  logic         window_end,
   input  logic [9:0]   window_map,
+  input  logic [1:0]   module_state,
+  input  logic [17:0]  align_fail,
   input  logic [215:0] lane_counts,
 
   input  logic [7:0]   cfg_corr_marginal,
@@ -23,6 +25,20 @@ module lane_classifier (
   localparam logic [1:0] GOOD = 2'd0;
   localparam logic [1:0] MARGINAL = 2'd1;
   localparam logic [1:0] FAILING = 2'd2;
+
+  // A start that spares lanes grades them failing, so the ranking never returns them to service.
+  logic [1:0] state_before;
+  logic       start_applied;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      state_before <= '0;
+    end else begin
+      state_before <= module_state;
+    end
+  end
+
+  assign start_applied = module_state == 2'd2 && state_before == 2'd1;
 
   // grades at the window end
   for (genvar lane = 0; lane < LANES; lane++) begin : g_grade
@@ -44,6 +60,8 @@ module lane_classifier (
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
         lane_grade[2*lane +: 2] <= GOOD;
+      end else if (start_applied && align_fail[lane]) begin
+        lane_grade[2*lane +: 2] <= FAILING;
       end else if (window_end && (lane >= 16 || !skipped)) begin
         lane_grade[2*lane +: 2] <= failing ? FAILING : (marginal ? MARGINAL : GOOD);
       end

@@ -11,7 +11,6 @@ module lane_deskew #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [287:0] lane_words,
-  input  logic         align_start,
   input  logic         align_point,
   input  logic [15:0]  check_number,
   output logic [287:0] read_words,
@@ -129,9 +128,7 @@ module lane_deskew #(
       align_fail <= '0;
     end else begin
       align_done <= align_check;
-      if (align_start) begin
-        align_fail <= '0;
-      end else if (align_check) begin
+      if (align_check) begin
         align_fail <= check_fail;
       end
     end

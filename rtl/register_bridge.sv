@@ -27,6 +27,7 @@ module register_bridge (
 
   input  logic [7:0]   status_module_state,
   input  logic         status_port_aligned,
+  input  logic [3:0]   status_given_up,
   input  logic [31:0]  status_flit_number,
   input  logic [30:0]  status_repair,
   input  logic [15:0]  status_sideband_errors,
@@ -74,7 +75,7 @@ module register_bridge (
 
   always_comb begin
     case (request_word[1:0])
-      2'd0: status_value = {23'd0, status_port_aligned, status_module_state};
+      2'd0: status_value = {19'd0, status_given_up, status_port_aligned, status_module_state};
       2'd1: status_value = status_flit_number;
       2'd2: status_value = {1'b0, status_repair};
       default: status_value = {16'd0, status_sideband_errors};

@@ -79,7 +79,9 @@ module spare_monitor (
 
     // with no history, only bit 15 has 15 bits before it
     assign mismatch = (sample_word[skip] ^ predicted) & ((own || other) ? 16'hFFFF : 16'h8000);
-    assign beat_errors[skip] = {1'b0, |mismatch[7:0]} + {1'b0, |mismatch[15:8]};
+    // PRBS-15 never holds 15 zeros, so an all-zero beat is two errors whatever the prediction
+    assign beat_errors[skip] = ((own || other) && sample_word[skip] == 16'd0)
+                               ? 2'd2 : {1'b0, |mismatch[7:0]} + {1'b0, |mismatch[15:8]};
 
     always_ff @(posedge clk) begin
       history[skip] <= sample_word[skip][15:1];

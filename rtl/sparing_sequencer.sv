@@ -21,6 +21,7 @@ module sparing_sequencer #(
 
     output logic [7:0]  status_module_state,
     output logic        status_port_aligned,
+    output logic [3:0]  status_given_up,
     output logic [30:0] status_repair,
     output logic [15:0] status_sideband_errors,
     output logic [3:0]  event_started,
@@ -92,6 +93,7 @@ module sparing_sequencer #(
     localparam logic [2:0] RESULT_REFUSED = 3'd3;
     localparam logic [2:0] RESULT_DROPPED = 3'd4;
     localparam logic [2:0] RESULT_LATE = 3'd5;
+    localparam logic [2:0] RESULT_SPARED = 3'd6;
 
     // configuration in the core domain
     logic        link_enable;
@@ -187,6 +189,10 @@ module sparing_sequencer #(
     logic [3:0]  stopped_last;
     logic [3:0]  repair_waiting;
     logic [1:0]  candidate_arm [4];
+    logic [9:0]  start_map [4];
+    logic [3:0]  spared;
+    logic [3:0]  given_up;
+    logic [4:0]  apply_holdoff [4];
 
     // next values
     state_t      state_next [4];
@@ -202,6 +208,9 @@ module sparing_sequencer #(
     logic [3:0]  align_wait_next;
     logic [3:0]  repair_waiting_next;
     logic [1:0]  candidate_arm_next [4];
+    logic [9:0]  start_map_next [4];
+    logic [3:0]  spared_next;
+    logic [3:0]  given_up_next;
 
     logic [3:0]  stop;
     logic [3:0]  load;
@@ -214,19 +223,21 @@ module sparing_sequencer #(
     logic [3:0]  result_write;
     logic [2:0]  result_value [4];
     logic [3:0]  repair_queued;
+    logic [3:0]  spared_load;
 
     // shared requests into the modules
     logic [3:0]  sent_answer;
     logic [3:0]  sent_request;
     logic [3:0]  retrain_go;
-    logic        port_retrain;
     logic        port_aligned;
+    logic        any_active;
     logic [3:0]  repair_ready;
     logic [3:0]  command_queue;
     logic [3:0]  command_drop;
     logic [3:0]  command_refuse;
     logic [3:0]  auto_queue;
     logic [3:0]  active;
+    logic [3:0]  candidate_fresh;
 
     // commands from the register port
     logic [2:0]  command_history;
@@ -246,8 +257,11 @@ module sparing_sequencer #(
                               & !(decode_valid & (decode_module == 2'(m)));
             retrain_go[m] = retrain_command_valid[m] & (retrain_history[m] == 3'd0);
             active[m] = (state[m] == START) | (state[m] == STARTING) | (state[m] == RUN);
+            candidate_fresh[m] = spare_candidate[11*m + 10] & (spare_candidate[11*m +: 10] != agreed[m]);
         end
     end
+
+    assign any_active = active != 4'd0;
 
     always_comb begin
         command_queue = '0;
@@ -268,11 +282,12 @@ module sparing_sequencer #(
         end
     end
 
-    // automatic repair: the lowest ready module whose candidate is valid, when no command is queued
+    // automatic repair: the lowest ready module whose candidate is valid and not the agreed map, when no
+    // command is queued
     always_comb begin
         auto_queue = '0;
         for (int m = 3; m >= 0; m--) begin
-            if ((candidate_arm[m] == 2'd2) & spare_candidate[11*m + 10] & repair_ready[m] & (command_queue == 4'd0)) begin
+            if ((candidate_arm[m] == 2'd2) & candidate_fresh[m] & repair_ready[m] & (command_queue == 4'd0)) begin
                 auto_queue = 4'b0001 << m;
             end
         end
@@ -306,6 +321,45 @@ module sparing_sequencer #(
         end
     end
 
+    // failed lanes of an alignment, the agreed map's skips, and the start map that spares the failed lanes
+    logic [17:0] failed_lanes [4];
+    logic [17:0] agreed_skips [4];
+    logic [3:0]  two_at_most;
+    logic [9:0]  spared_map [4];
+
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            logic [17:0] rest;
+            logic [4:0]  low;
+            logic [4:0]  high;
+
+            failed_lanes[m] = align_fail[18*m +: 18];
+            agreed_skips[m] = (18'd1 << agreed[m][4:0]) | (18'd1 << agreed[m][9:5]);
+            rest = failed_lanes[m] & (failed_lanes[m] - 18'd1);
+            two_at_most[m] = (rest & (rest - 18'd1)) == 18'd0;
+
+            low = '0;
+            high = '0;
+            for (int lane = 17; lane >= 0; lane--) begin
+                if (failed_lanes[m][lane]) begin
+                    low = 5'(lane);
+                end
+                if (rest[lane]) begin
+                    high = 5'(lane);
+                end
+            end
+
+            // one failed lane pairs with the agreed map's lower skip
+            if (rest != 18'd0) begin
+                spared_map[m] = {high, low};
+            end else if (low < agreed[m][4:0]) begin
+                spared_map[m] = {agreed[m][4:0], low};
+            end else begin
+                spared_map[m] = {low, agreed[m][4:0]};
+            end
+        end
+    end
+
     // action stage, one module at a time
     always_comb begin
         for (int m = 0; m < 4; m++) begin
@@ -328,6 +382,10 @@ module sparing_sequencer #(
             align_wait_next[m] = align_wait[m];
             repair_waiting_next[m] = repair_waiting[m];
             candidate_arm_next[m] = candidate_arm[m];
+            start_map_next[m] = start_map[m];
+            spared_next[m] = spared[m];
+            given_up_next[m] = given_up[m];
+            spared_load[m] = 1'b0;
             stop[m] = 1'b0;
             load[m] = 1'b0;
             unexpected[m] = 1'b0;
@@ -370,11 +428,14 @@ module sparing_sequencer #(
             end
 
             // candidate two short ticks after a window end
-            if (window_end[m] & auto_repair) begin
+            if (window_end[m] & auto_repair & (apply_holdoff[m] == 5'd0)) begin
                 candidate_arm_next[m] = 2'd1;
             end else if ((candidate_arm[m] == 2'd1) & short_tick) begin
                 candidate_arm_next[m] = 2'd2;
-            end else if ((candidate_arm[m] == 2'd2) & (!spare_candidate[11*m + 10] | auto_queue[m])) begin
+            end else if ((candidate_arm[m] == 2'd2) & (!candidate_fresh[m] | auto_queue[m])) begin
+                candidate_arm_next[m] = 2'd0;
+            end
+            if (repair_applied[m]) begin
                 candidate_arm_next[m] = 2'd0;
             end
 
@@ -382,17 +443,31 @@ module sparing_sequencer #(
             if (align_issued[m] & !stopped_last[m]) begin
                 align_wait_next[m] = 1'b1;
             end
+            // A failure that the agreed map skips counts as clean, and one that repeats on at most two
+            // lanes is spared by the start map. Others are retrained, and the fourth in a row gives up.
             if (align_done[m] & align_wait[m]) begin
                 align_wait_next[m] = 1'b0;
-                if (align_fail[18*m +: 18] == 18'd0) begin
+                if ((failed_lanes[m] & ~agreed_skips[m]) == 18'd0) begin
                     state_next[m] = START;
                     fail_count_next[m] = '0;
+                    start_map_next[m] = agreed[m];
+                    spared_next[m] = 1'b0;
+                end else if ((fail_count[m] != 2'd0) & ((failed_lanes[m] & ~fail_mask[m]) == 18'd0) & two_at_most[m]) begin
+                    state_next[m] = START;
+                    fail_count_next[m] = '0;
+                    start_map_next[m] = spared_map[m];
+                    spared_next[m] = 1'b1;
                 end else begin
-                    state_next[m] = TRAIN;
                     stop[m] = 1'b1;
-                    fail_mask_next[m] = align_fail[18*m +: 18];
+                    fail_mask_next[m] = failed_lanes[m];
                     fail_count_next[m] = fail_count[m] + 2'd1;
                     fourth_failure[m] = fail_count[m] == 2'd3;
+                    if (fourth_failure[m] & ((active & ~(4'b0001 << m)) != 4'd0)) begin
+                        state_next[m] = DOWN;
+                        given_up_next[m] = 1'b1;
+                    end else begin
+                        state_next[m] = TRAIN;
+                    end
                 end
             end
             if (repair_applied[m]) begin
@@ -415,12 +490,9 @@ module sparing_sequencer #(
             if (retrain_go[m]) begin
                 stop[m] = 1'b1;
                 state_next[m] = link_enable ? TRAIN : DOWN;
+                fail_count_next[m] = '0;
             end
-            if (port_retrain & (state[m] != DOWN)) begin
-                stop[m] = 1'b1;
-                state_next[m] = TRAIN;
-            end
-            if ((state[m] == DOWN) & link_enable & !quiet & !retrain_go[m]) begin
+            if ((state[m] == DOWN) & link_enable & !quiet & !retrain_go[m] & !given_up[m]) begin
                 stop[m] = 1'b1;
                 state_next[m] = TRAIN;
             end
@@ -482,6 +554,7 @@ module sparing_sequencer #(
                             end else if ((state_next[m] == START) & !stop[m]) begin
                                 load[m] = 1'b1;
                                 state_next[m] = STARTING;
+                                spared_load[m] = spared[m];
                             end
                         end else begin
                             unexpected[m] = 1'b1;
@@ -524,11 +597,11 @@ module sparing_sequencer #(
                 if ((state[m] == TRAIN) & phy_rx_ready[m] & !quiet) begin
                     request_state_next[m] = QUEUED;
                     request_kind_next[m] = KIND_TRAIN;
-                    request_payload_next[m] = {8'd0, fail_mask[m]};
+                    request_payload_next[m] = {8'd0, failed_lanes[m]};
                 end else if (state[m] == START) begin
                     request_state_next[m] = QUEUED;
                     request_kind_next[m] = KIND_START;
-                    request_payload_next[m] = {agreed[m], proposal};
+                    request_payload_next[m] = {start_map[m], proposal};
                 end else if (command_queue[m]) begin
                     request_state_next[m] = QUEUED;
                     request_kind_next[m] = KIND_REPAIR;
@@ -545,8 +618,28 @@ module sparing_sequencer #(
                 failed[m] = 1'b1;
             end
 
+            // a module that gave up returns on a retrain command, with link enable cleared, or once no
+            // module is starting or running
+            if (retrain_go[m] | !link_enable | !any_active) begin
+                given_up_next[m] = 1'b0;
+            end
+
             stopped[m] = ((state[m] == RUN) & (state_next[m] != RUN)) | fourth_failure[m]
                          | ((state[m] == ALIGN) & (state_next[m] == TRAIN) & stop[m] & align_wait[m]);
+        end
+    end
+
+    // A window end that comes within 32 cycles after a map applies may close a window whose last flit
+    // was read before the switch, and its candidate would then be graded on the old map.
+    always_ff @(posedge clk_core) begin
+        for (int m = 0; m < 4; m++) begin
+            if (!rst_n) begin
+                apply_holdoff[m] <= '0;
+            end else if (repair_applied[m]) begin
+                apply_holdoff[m] <= 5'd31;
+            end else if (apply_holdoff[m] != 5'd0) begin
+                apply_holdoff[m] <= apply_holdoff[m] - 5'd1;
+            end
         end
     end
 
@@ -563,8 +656,11 @@ module sparing_sequencer #(
                 fail_count[m] <= '0;
                 fail_mask[m] <= '0;
                 candidate_arm[m] <= '0;
+                start_map[m] <= DEFAULT_MAP;
             end
             answer_owed <= '0;
+            spared <= '0;
+            given_up <= '0;
             busy <= '0;
             align_wait <= '0;
             stopped_last <= '0;
@@ -583,8 +679,11 @@ module sparing_sequencer #(
                 fail_count[m] <= fail_count_next[m];
                 fail_mask[m] <= fail_mask_next[m];
                 candidate_arm[m] <= candidate_arm_next[m];
+                start_map[m] <= start_map_next[m];
             end
             answer_owed <= answer_owed_next;
+            spared <= spared_next;
+            given_up <= given_up_next;
             busy <= busy_next;
             align_wait <= align_wait_next;
             stopped_last <= stop;
@@ -633,15 +732,22 @@ module sparing_sequencer #(
         end
     end
 
-    // port alignment
-    logic any_active;
-    logic active_before;
-    logic lone_failure;
-    logic measure_ready;
+    // port alignment: once every module with lock has completed its training exchange
+    logic       active_before;
+    logic       lone_failure;
+    logic       measure_ready;
+    logic [3:0] aligning;
+    logic [3:0] waiting;
 
-    assign any_active = active != 4'd0;
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            aligning[m] = state[m] == ALIGN;
+            waiting[m] = !aligning[m] & phy_rx_ready[m] & !given_up[m];
+        end
+    end
+
     assign measure_ready = !port_aligned & link_enable & (busy == 4'd0) & (align_wait == 4'd0)
-                           & (state[0] == ALIGN) & (state[1] == ALIGN) & (state[2] == ALIGN) & (state[3] == ALIGN);
+                           & (aligning != 4'd0) & (waiting == 4'd0);
 
     always_comb begin
         lone_failure = 1'b0;
@@ -656,16 +762,14 @@ module sparing_sequencer #(
     always_ff @(posedge clk_core) begin
         if (!rst_n) begin
             port_aligned <= 1'b0;
-            port_retrain <= 1'b0;
             active_before <= 1'b0;
             measure <= 1'b0;
         end else begin
-            port_retrain <= (fourth_failure != 4'd0) & !lone_failure;
             active_before <= any_active;
             measure <= measure_ready & !measured;
             if (measured) begin
                 port_aligned <= 1'b1;
-            end else if (port_retrain | lone_failure | (active_before & !any_active)) begin
+            end else if (lone_failure | (active_before & !any_active)) begin
                 port_aligned <= 1'b0;
             end
         end
@@ -704,6 +808,7 @@ module sparing_sequencer #(
     assign status_repair = {repair_result, repair_status_flit, repair_status_map, repair_module};
     assign status_sideband_errors = errors;
     assign status_port_aligned = port_aligned;
+    assign status_given_up = given_up;
 
     always_comb begin
         for (int m = 0; m < 4; m++) begin
@@ -752,6 +857,15 @@ module sparing_sequencer #(
                         repair_status_map <= spare_candidate[11*m +: 10];
                         repair_status_flit <= proposal;
                         repair_result <= RESULT_PENDING;
+                    end
+                end
+            end else if (spared_load != 4'd0) begin
+                for (int m = 0; m < 4; m++) begin
+                    if (spared_load[m]) begin
+                        repair_module <= 2'(m);
+                        repair_status_map <= decode_payload[25:16];
+                        repair_status_flit <= decode_payload[15:0];
+                        repair_result <= RESULT_SPARED;
                     end
                 end
             end else if (result_write[repair_module]) begin
