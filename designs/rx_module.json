@@ -75,7 +75,8 @@
       "+test=skew +phase=1",
       "+test=cross",
       "+test=maps",
-      "+test=ranking"
+      "+test=ranking",
+      "+test=link_faults"
     ]
   },
   "spec": "doc/specification.rst",

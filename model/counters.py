@@ -274,6 +274,8 @@ class Module:
             else:
                 self.checkers[lane].restart()
 
+        # Each flit is judged against the length in force for it, so a window raised before its last flit
+        # runs on, and one lowered to or below its count ends here.
         self.window_flits += 1
         window_end = self.window_flits >= self.config.window_length()
         if window_end:

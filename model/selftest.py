@@ -302,6 +302,42 @@ def lowered_window_ends_on_next_flit():
     assert run_flits(module, 17, lambda n: []) == [0, 16]
 
 
+def data_lane_total(module):
+    """Corrected symbols on lanes 0 to 15 over every snapshot written and the live counts."""
+    total = sum(module.corrected[:16])
+    for w in range(module.window_number):
+        lanes = counters.unpack_snapshot(module.snapshots[w])[0]
+        total += sum(corrected for corrected, _ in lanes[:16])
+    return total
+
+
+@check
+def window_length_change_at_window_end():
+    one_a_flit = lambda n: [(n % 16, n % 4, 0x11)]
+
+    # raised on the last flit of a 16-flit window: that window runs on to 32
+    module = counters.Module(counters.Config(window_exp=0))
+    assert run_flits(module, 15, one_a_flit) == []
+    module.config.window_exp = 1
+    assert run_flits(module, 40, one_a_flit) == [16]
+    assert data_lane_total(module) == 55
+
+    # raised on the first flit of the next window: the window ends at 16 and the next runs to 32
+    module = counters.Module(counters.Config(window_exp=0))
+    assert run_flits(module, 16, one_a_flit) == [15]
+    module.config.window_exp = 1
+    assert run_flits(module, 40, one_a_flit) == [31]
+    assert data_lane_total(module) == 56
+
+    # lowered on flit 16 of a 32-flit window, which ends there, and on flit 17, which ends at once
+    for counted, ends in ((15, [0, 16]), (16, [0, 16])):
+        module = counters.Module(counters.Config(window_exp=1))
+        assert run_flits(module, counted, one_a_flit) == []
+        module.config.window_exp = 0
+        assert run_flits(module, 20, one_a_flit) == ends
+        assert data_lane_total(module) == counted + 20
+
+
 @check
 def crc_failure_moves_located_symbols_to_uncorrectable():
     module = counters.Module(counters.Config(window_exp=0))
