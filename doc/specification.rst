@@ -39,6 +39,80 @@ payload is 54 bytes, and the fabric moves the equivalent of two payloads (864 bi
      - 500
      - 2,000
 
+Cell counts
+~~~~~~~~~~~
+
+The requirements plan about 110,000 cells and eight SRAMs as placed, which the limits share as about
+24,000 cells for each partition and about 14,000 for the spine. ``DESKEW_DEPTH`` was set to 7 at the
+first synthesis to bring the partition nearest its share, and it stays there. The synthesized netlists
+come to 114,475 cells for the whole die, and the layout adds the cells that the plan did not count:
+hold buffers above all (3,681 in each partition, many of them on the SRAMs' inputs), repair and port
+buffers, and the clock trees. The spine grew by about 3,600 synthesized cells with the link-up
+measurement and the sparing rules (*Sideband protocol*, Training). We therefore plan on about 29,500
+placed cells for each partition, 27,400 for the spine and 145,000 for the whole die, with the eight
+SRAMs. The partition's outline does not move, since it was sized from cell area at 52% utilization.
+
+The counts come from ``make cell-count`` on the final layouts. A synthesized cell keeps its name
+through the layout, and every stage names the cells it adds, so each placed cell falls in exactly one
+row. The scan swap replaces flops in place and adds no cell. Tap, end, fill and decap cells have no
+logic function and are left out of the placed count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - ``rx_module``, each
+     - ``d2drx`` spine
+     - whole die
+   * - planned
+     - about 24,000
+     - about 14,000
+     - about 110,000
+   * - after synthesis
+     - 23,728
+     - 19,563
+     - 114,475
+   * - synthesized cells kept in the layout
+     - 23,717
+     - 19,490
+     - 114,358
+   * - scan-out buffers
+     - 6
+     - 8
+     - 32
+   * - port buffers
+     - 933
+     - 2,285
+     - 6,017
+   * - design and timing repair
+     - 603
+     - 2,805
+     - 5,217
+   * - clock tree
+     - 534
+     - 349
+     - 2,485
+   * - hold repair
+     - 3,681
+     - 2,462
+     - 17,186
+   * - placed
+     - 29,474
+     - 27,399
+     - 145,295
+   * - tap and end cells
+     - 1,607
+     - 3,152
+     - 9,580
+   * - placed with taps and SRAMs
+     - 31,083 (2 SRAMs)
+     - 30,555
+     - 154,883 (8 SRAMs)
+   * - fill and decap
+     - 36,557
+     - 67,732
+     - 213,960
+
 Partition pipeline
 ------------------
 

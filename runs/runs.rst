@@ -170,3 +170,33 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 23,588 cells synthesized, 52.8%
      - ``2026-12-22-clean-rebuild-signoff.rst``
+   * - ECO timed as sign-off times it, margin 1 ps, test mux input on the port net (pre-change RTL)
+     - d2drx
+     - cts, route, eco
+     - sign-off +101.3
+     - 0
+     - shift before ECO +3.6, nothing padded; sign-off shift +3.6
+     - 0
+     - 0
+     - 15,972 cells synthesized
+     - ``2026-12-23-eco-correlation.rst``
+   * - link-up with dead lanes, SRAM clock leaf on the largest buffer
+     - rx_module
+     - route, eco
+     - +43.8 (sign-off +45.4)
+     - 0
+     - +6.2 (shift after ECO +7.2; sign-off +7.2)
+     - 0
+     - 0
+     - 23,728 cells synthesized, 53.4%
+     - ``2026-12-23-link-up-dead-lanes.rst``
+   * - link-up with dead lanes
+     - d2drx
+     - route, eco
+     - +37.0
+     - 0
+     - +6.0 (shift after ECO +5.6, nothing padded)
+     - 0
+     - 0
+     - 19,563 cells synthesized
+     - ``2026-12-23-link-up-dead-lanes.rst``

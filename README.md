@@ -7,7 +7,7 @@ lane grades, trades repair and retrain requests with the far die over a sideband
 54-byte payloads per cycle on an 864-bit fabric stream. The top level `d2drx` is the spine; it places
 four copies of the hardened partition `rx_module`.
 
-![d2drx routed, cells coloured by unit (run 2026-12-22, clean rebuild)](runs/2026-12-22-top-final.png)
+![d2drx routed, cells coloured by unit; the flit counter in pink near the sideband pins (run 2026-12-23, link-up with dead lanes)](runs/2026-12-23-top-final.png)
 
 Both levels are signed off: the whole runs of the sign-off command end in SIGNOFF PASS for
 `rx_module` and for `d2drx`, and the project's own checks pass, flat timing of both levels included.
@@ -24,18 +24,34 @@ Power and drop rest on the SRAMs' typical-only model at the specification's 1.5 
 | scan shift | 200 MHz, full scan | every chain shifts at both levels (8 per partition; 40 at the top, 32 of them through the partitions) | `make checks` |
 | throughput | 2,000 flits per 1,000 cycles | 2,000 (bench, `test=workload`) | `runs/signoff.csv` |
 | latency | at most 18 cycles, same for all modules | 13 cycles, spread 0 (bench, skews 0 to 6 cycles) | `runs/signoff.csv` |
-| partition cells | about 24,000 | 23,588 synthesized at `DESKEW_DEPTH` 7; 28,584 in the routed layout | `runs/2026-12-22-deskew-depth.rst` |
-| partition utilization | 52% | 52.8% routed (SRAMs and taps included) | `scripts/check_utilization.py` |
+| cells as placed | about 110,000 and 8 SRAMs | 114,475 synthesized, 145,295 placed (whole die, see Cell counts) | `make cell-count` |
+| partition utilization | 52% | 53.4% routed (SRAMs and taps included) | `scripts/check_utilization.py` |
 | channel between partitions | at most 12 um | 9.72 um | `scripts/check_channel.py` |
 | SLVT share | at most 32% of cells | 2.8% (rx_module), 2.5% (whole die) | `scripts/check_slvt_share.py` |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29%, top 1.68% from 49 bump sites per rail (estimates) | `runs/2026-12-22-clean-rebuild-signoff.rst` |
 | power | none | rx_module 20.3 mW, d2drx 100.8 mW with four partitions (estimates) | `runs/signoff.csv` |
 | flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +40.2 ps (slow), hold +8.1 ps (fast); shift hold +8.3 ps | `doc/bus_plan.rst` |
 
+## Cell counts
+
+Placed counts leave out tap, end, fill and decap cells. The whole die is the spine's own cells and four
+copies of the partition. `make cell-count` writes the breakdown by layout stage to
+`build/LEVEL/reports/cell_count.txt`, and *Specification* (Cell counts) states the planned size against it.
+
+| level | planned | synthesized | placed | placed with taps and SRAMs |
+| --- | --- | --- | --- | --- |
+| rx_module, each | about 24,000 | 23,728 | 29,474 | 31,083 |
+| d2drx, spine only | about 14,000 | 19,563 | 27,399 | 30,555 |
+| whole die | about 110,000 and 8 SRAMs | 114,475 | 145,295 | 154,883 (8 SRAMs) |
+
 ## RTL freeze and outline
 
-The RTL is frozen at commit eeb0e84. After it, an RTL change needs a reason from a report, a review or
-a failing test. The frozen outlines are:
+The RTL was frozen at commit eeb0e84 and changed once after it, at commit 7374cbd, for link-up with
+dead lanes and one repair per failed lane in automatic mode. The reasons are the failing cases of the
+closure review, and *Design review* rows 17 to 27 give each with its fix and its bench run; the record
+is `runs/2026-12-23-link-up-dead-lanes.rst`. An RTL change needs a reason from a report, a review or a
+failing test. The outlines did not move, and they are now the die-area goals of the specification's
+limits (13,300 um2 and 76,860 um2):
 
 | level | die (um) | core (um) |
 | --- | --- | --- |
@@ -63,21 +79,21 @@ THREADS=8` was then run in a fresh clone of commit 6bfb715 and passed in 80 minu
 
 Known weaknesses, found by the tests and by reading:
 
-- Link-up needs the marker on lane 0 of module 0, so a dead lane there blocks the port measurement.
-- The specification does not say from which flit a new window length applies; the bench writes it
-  early in a window.
-- In automatic mode each module is repaired twice with the same map, because the candidate stays valid
-  until the next window end. The specification allows it.
-- Mutants that survive at the partition: a repair map with skip0 above skip1 (the sequencer never sends
-  one), the `MAP` register's flit field, which lags one cycle after a load and which no test reads in
-  that cycle, and two reset mutants that, by reading, no output shows after a reset of one cycle or more
-(sign-off's proof did not settle them). At the top:
-  the 16-bit count of logged events saturating, lane station 3's lock stuck high, and two mutants of the
-  sequencer's four-failure rule.
-- The top's shift-mode hold depends on the ECO stage, since the clock trees are built for the functional
-  mode only. The stage times both corners in one session and pads to 15 ps, because sign-off, one corner
-  at a time, saw one path 7.6 ps worse than the stage did.
-- The top's drop analysis loads each partition's 20.3 mW at one point, not over its supply pins.
+- The start map that spares a failed lane at link-up pairs it with the agreed map's lower skip, by
+  position, since the spine holds no lane grades (*Design review* row 22).
+- Where only one of the eight lanes 0 and 1 shows the marker at a port measurement, its flit number is
+  taken unchecked; a wrong number fails every lane and the port is measured again. A stuck bit on that
+  lane and a two-against-two vote are not covered by a bench run, nor are a measurement that starts
+  between a train and a late lane, and automatic repair with dead lanes (*Design review*, rows 17 to 27).
+- A window end that reaches the sequencer up to 32 cycles after a repair applies is ignored, so a fresh
+  candidate from a window that ends just after the switch waits for the next window end.
+- Mutants that survive, each because no legal input reaches the changed logic (argued by reading, not
+  proved): a repair map with skip0 above skip1 in the repair mux (every map on `repair_map` is sorted);
+  the spare monitor's beat-0 sample without reset and `lane_ready_in`'s reset value, which differ only in
+  the cycle after reset while the module is down; and lane station 3's lock stuck high, since the
+  sequencer's `align_start` reaches the partition on the same edge as the station's lock and stops the
+  module in every state in which the partition's own lock input would.
+- The top's drop analysis loads each partition's power at one point, not over its supply pins.
 
 ## Using it
 
@@ -101,6 +117,7 @@ levels, and ends with a line `N passed, N failed`.
 | `make signoff` | both levels from a clean checkout, the sign-off command on each, the own checks and flat timing |
 | `make model` | the two Murphi models of the sideband protocol (outside CI) |
 | `make checks` | scan shift through every chain, SLVT share, utilization, channels, clock report |
+| `make cell-count` | cells of both levels after synthesis and by layout stage, with the whole die |
 | `make flat-timing` | both routed levels timed together on their sign-off netlists and parasitics |
 | `make picture LEVEL=rx_module STAGE=place` | a layout picture with cells coloured by unit |
 
