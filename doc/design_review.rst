@@ -306,3 +306,65 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
      - bench run ``test=link_faults`` checks the 13-cycle latency after every case, counted from the latest
        lane in the measured span. A measurement that starts mid-train and a latest lane with a bad beat 1 are
        not covered by a run.
+
+Findings of the closure reading
+-------------------------------
+
+A reading of the signed-off design found the cases below. Rows 17 to 27 are the review of the fix for
+the first two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - Lane 9 of module 2 is stuck at zero from power-on. The flit counter waits for the marker on all 72
+       lanes, so no module is ever aligned and the port stays down, although module 2 has two spares. A
+       dead spare, or a dead lane 0 of module 0, blocks the port the same way.
+     - serious
+     - The measurement, sparing and give-up rules of *Sideband protocol* (Training) and *Interface* (Link
+       training and alignment), reviewed in rows 17 to 27.
+     - bench run ``test=link_faults`` (a dead data lane, lane 0 of module 0, dead spares, two and three
+       dead lanes in one module, a module without lock)
+   * - 29
+     - Lane 5 of module 2 grades failing, and automatic repair switches both dies to (5, 16) at flit N.
+       The candidate stays valid until the next window end, so the same map is requested again: a second
+       exchange, switch, logged repair and interrupt for one fault.
+     - minor
+     - The agreed map is never requested, an armed candidate is dropped when a map applies, and a window
+       end within 32 cycles after that is ignored (row 24).
+     - bench run ``test=ranking``, part auto_repair (window lengths of 16 to 256 flits, exactly one
+       exchange, one applied repair and one interrupt each)
+   * - 30
+     - The flit from which a new window length applies was not specified, and the bench wrote it early in
+       a window to avoid the question.
+     - minor
+     - *Interface* (Error counting) states the rule: each flit is judged against the length in force
+       when it is counted, from the first flit presented four or more cycles after the write response.
+       The reference model follows it.
+     - bench run ``test=ranking``, part counters (the length raised and lowered in the last flit of a
+       window and in the first flit of the next, with errors on the flits around the change); model
+       self-test ``window_length_change_at_window_end``
+   * - 31
+     - Seven mutants survived: skip0 above skip1, the ``MAP`` register's flit field one cycle after a load,
+       two reset mutants, the logged-event count saturating, lane station 3's lock stuck high, and two of
+       the sequencer's four-failure rule.
+     - minor
+     - New bench cases: a ``MAP`` read in the cycle after each of 20 loads (``test=repair``), lock loss on
+       every module in turn (``test=retrain``), and a saturating log count (``test=ranking``, part
+       counters). The four-failure rule changed with row 28. Four mutants stay, each with the argument in
+       the README why no legal input reaches it.
+     - sign-off's mutants check: rx_module 27 of 30 and 20 of 20
+   * - 32
+     - The top's shift-mode hold ECO padded to 15 ps, because sign-off saw one path 7.6 ps worse than the
+       ECO's session did.
+     - minor
+     - The ECO reads sign-off's extraction at the fast corner alone and times gate inputs one by one, so
+       the two differ by at most 0.44 ps, and the margin is 1 ps. The test mux's clock input takes the
+       port net, so both modes share the balancing delay.
+     - ``runs/2026-12-23-eco-correlation.rst``; sign-off's slack check of ``d2drx``
