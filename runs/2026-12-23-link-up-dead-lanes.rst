@@ -76,7 +76,7 @@ Cells and timing, from ``make cell-count`` and the sign-off checks on the rebuil
      - +45.4, +7.2
    * - ``d2drx`` setup, hold (ps)
      - +40.8, +8.0
-     - RESULT_TOP
+     - +46.5, +5.6
 
 Most of the spine's growth is the flit counter (about 3,000 generic gates against 900 before, of which
 about 1,000 are the 28 comparisons of the eight flit-number candidates and 600 the count of arriving

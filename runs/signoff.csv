@@ -2,21 +2,21 @@ name,figure,value
 d2drx,bench_flits_per_kilocycle,2000
 d2drx,bench_latency_cycles,13
 d2drx,bench_latency_spread_cycles,0
-d2drx,bench_traffic_end_ns,2047
-d2drx,bench_traffic_start_ns,1160
-d2drx,cell_area_um2,4010.37
+d2drx,bench_traffic_end_ns,2069
+d2drx,bench_traffic_start_ns,1181
+d2drx,cell_area_um2,4424.88
 d2drx,core_area_um2,74477
 d2drx,die_area_um2,76853.6
-d2drx,excepted_endpoints,102
+d2drx,excepted_endpoints,104
 d2drx,exceptions,7
-d2drx,hold_slack_ns,0.008041
+d2drx,hold_slack_ns,0.005561
 d2drx,max_delays_ns,25.5156
 d2drx,period_ns,0.888888
-d2drx,power_mw,100.807
-d2drx,setup_slack_ns,0.040758
-d2drx,synth_cells,15972
-d2drx,timed_endpoints,37843
-d2drx,wire_length_um,501861
+d2drx,power_mw,102.448
+d2drx,setup_slack_ns,0.04651
+d2drx,synth_cells,19563
+d2drx,timed_endpoints,39614
+d2drx,wire_length_um,519540
 rx_module,bench_flits_per_kilocycle,2000
 rx_module,bench_latency_cycles,13
 rx_module,bench_latency_spread_cycles,0

@@ -14,12 +14,12 @@ Both levels are signed off: the whole runs of the sign-off command end in SIGNOF
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of 22 December 2026 on a clean rebuild (`runs/2026-12-22-clean-rebuild-signoff.rst`).
+Figures are from the whole sign-off runs of 23 December 2026 on the link-up RTL (`runs/2026-12-23-link-up-dead-lanes.rst`).
 Power and drop rest on the SRAMs' typical-only model at the specification's 1.5 mW each, so they are estimates.
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
-| core clock | 1.125 GHz (888.9 ps) | rx_module setup +40.9 ps, hold +8.3 ps; d2drx setup +40.8 ps, hold +8.0 ps; both modes, every corner | `runs/signoff.csv` |
+| core clock | 1.125 GHz (888.9 ps) | rx_module setup +45.4 ps, hold +7.2 ps; d2drx setup +46.5 ps, hold +5.6 ps; both modes, every corner | `runs/signoff.csv` |
 | register clock | 562.5 MHz, divided and synchronous | generated in the spine, timed with clk_core | `constraints/d2drx_clocks.sdc` |
 | scan shift | 200 MHz, full scan | every chain shifts at both levels (8 per partition; 40 at the top, 32 of them through the partitions) | `make checks` |
 | throughput | 2,000 flits per 1,000 cycles | 2,000 (bench, `test=workload`) | `runs/signoff.csv` |
@@ -27,10 +27,10 @@ Power and drop rest on the SRAMs' typical-only model at the specification's 1.5 
 | cells as placed | about 110,000 and 8 SRAMs | 114,475 synthesized, 145,295 placed (whole die, see Cell counts) | `make cell-count` |
 | partition utilization | 52% | 53.4% routed (SRAMs and taps included) | `scripts/check_utilization.py` |
 | channel between partitions | at most 12 um | 9.72 um | `scripts/check_channel.py` |
-| SLVT share | at most 32% of cells | 2.8% (rx_module), 2.5% (whole die) | `scripts/check_slvt_share.py` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29%, top 1.68% from 49 bump sites per rail (estimates) | `runs/2026-12-22-clean-rebuild-signoff.rst` |
-| power | none | rx_module 20.3 mW, d2drx 100.8 mW with four partitions (estimates) | `runs/signoff.csv` |
-| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +40.2 ps (slow), hold +8.1 ps (fast); shift hold +8.3 ps | `doc/bus_plan.rst` |
+| SLVT share | at most 32% of cells | 2.4% (rx_module), 3.1% (whole die) | `scripts/check_slvt_share.py` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29%, top 1.71% from 49 bump sites per rail (estimates) | `runs/excerpts/2026-12-23-d2drx-signoff-pass.txt` |
+| power | none | rx_module 20.7 mW, d2drx 102.5 mW with four partitions (estimates) | `runs/signoff.csv` |
+| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +44.6 ps (slow), hold +5.6 ps (fast); shift hold +5.6 ps | `runs/excerpts/2026-12-23-own-checks.txt` |
 
 ## Cell counts
 
@@ -63,19 +63,21 @@ spine width and the channel in `flow/d2drx.tcl`.
 
 ## Status
 
-`signoff/pending` is empty. The last whole runs, on a rebuild from an empty `build/`:
+`signoff/pending` is empty. The last whole runs, on the final layouts of the link-up RTL:
 
 | level | verdict | checks | coverage (lines, branches) | mutants (all, control) |
 | --- | --- | --- | --- | --- |
-| rx_module | SIGNOFF PASS | 27 pass | 99.4%, 95.7% | 27 of 30, 19 of 20 |
-| d2drx | SIGNOFF PASS | 29 pass | 98.2%, 94.0% | 28 of 30, 18 of 20 |
+| rx_module | SIGNOFF PASS | 28 pass | 99.8%, 97.7% | 27 of 30, 20 of 20 |
+| d2drx | SIGNOFF PASS | 29 pass | 98.4%, 95.2% | 27 of 30, 16 of 20 (1 equivalent) |
 
-The own checks (`make checks flat-timing reset-check`) pass: scan shift through every chain, SLVT share,
-utilization, channels, clock report, flat timing and the four-state reset check. `make signoff
-THREADS=8` was then run in a fresh clone of commit 6bfb715 and passed in 80 minutes: SIGNOFF PASS for
-`rx_module` (28 checks, record included) and `d2drx` (30), and every own check
-(`runs/excerpts/2026-12-22-make-signoff-clean.txt`). The record is
-`runs/2026-12-22-clean-rebuild-signoff.rst`.
+Both runs wrote their figures to `runs/signoff.csv` (`--record`); the excerpts are
+`runs/excerpts/2026-12-23-rx_module-signoff-pass.txt` and `runs/excerpts/2026-12-23-d2drx-signoff-pass.txt`.
+The own checks (`make checks flat-timing reset-check cell-count`) pass on the same layouts: scan shift
+through every chain, SLVT share, utilization, channels, clock report, flat timing of both levels
+(functional setup +44.6 ps, hold +5.6 ps; shift hold +5.6 ps) and the four-state reset check
+(`runs/excerpts/2026-12-23-own-checks.txt`). These runs were made in the working build, not by `make
+signoff` from a clean checkout, which is still to be repeated on this RTL; the last clean-checkout pass
+is on commit 6bfb715.
 
 Known weaknesses, found by the tests and by reading:
 
@@ -93,7 +95,14 @@ Known weaknesses, found by the tests and by reading:
   the cycle after reset while the module is down; and lane station 3's lock stuck high, since the
   sequencer's `align_start` reaches the partition on the same edge as the station's lock and stops the
   module in every state in which the partition's own lock input would.
+- Mutants that survive the top's draw after the link-up change, for which a better test is still owed:
+  the flit-number vote's agreement count (bit 1 stuck at 0) and a candidate's age (bit 3 of its
+  increment inverted), the candidate capture's reset by `measure`, the partition's two-failed-lanes test
+  (`fail_spareable`), the sequencer's count reset and its lone-failure rule (four failures with no other
+  module running). The first two need a vote in which counts above one decide, and the last a port in
+  which every module fails four times.
 - The top's drop analysis loads each partition's power at one point, not over its supply pins.
+- `make ci-all` was not run on the final commit of this session; the last CI pass is on commit 9495ea9.
 
 ## Using it
 
