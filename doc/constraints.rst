@@ -105,4 +105,8 @@ outside. All minimum delays are 0, below the fast corner's clock-to-output
 of any launching register.
 
 The budgets count from the partition's own mean clock arrival. Whether the two sides meet is decided by
-flat timing of both levels on extracted parasitics, not by these numbers.
+flat timing of both levels on extracted parasitics, not by these numbers. *Spine bus plan*, section
+*Flat slack*, gives the measured split of every budget group. The estimates above hold for every group
+but the lane inputs of the far pair, whose spine side takes about 440 ps at the slow corner, 88.5 ps over
+the budget, because the lane station's clock is late against the partition's mean and the hop needs two
+buffers. The partition side's margin covers it in flat timing.

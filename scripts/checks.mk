@@ -9,7 +9,7 @@ endif
 PARTITION_LEF := $(BUILD)/rx_module/rx_module.lef
 
 .PHONY: checks checks-selftest scan-shift scan-shift-selftest layout-targets layout-targets-selftest clock-report \
-  flat-timing flat-timing-selftest cell-count cell-count-selftest
+  flat-timing flat-timing-selftest cell-count cell-count-selftest pin-tables bus-tables
 checks: scan-shift layout-targets clock-report
 checks-selftest: scan-shift-selftest layout-targets-selftest cell-count-selftest
 
@@ -139,3 +139,21 @@ flat-timing-selftest:
 	if [ $$result -ne 0 ] && grep -Eq '^  inside +setup +-' $(FLAT_BUILD)/selftest/flat_func_slow.txt; then \
 	  echo "pass: flat timing fails with clk_core at $(FLAT_SELFTEST_PERIOD) ps"; \
 	else echo "fail: flat timing with clk_core at $(FLAT_SELFTEST_PERIOD) ps (exit $$result)"; exit 1; fi
+
+# Bus plan tables
+# The hop slacks and the partition budgets come from the flat timing reports of every mode and corner,
+# the layer shares from the routed top.
+bus-tables: flat-timing
+	@python3 scripts/bus_tables.py --reports $(FLAT_BUILD)/reports --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
+	  --top $(BUILD)/d2drx/final.def --lef $(PARTITION_LEF) --out doc/bus_tables.inc
+
+# Pin tables
+# Both are written from the final layouts, and either fails on a pin without a shape or off every edge.
+# The top's also fails when a module's PHY lanes are out of order along the edge, and the partition's
+# when a copy in the top breaks the lane order from the PHY edge.
+pin-tables:
+	@status=0; \
+	python3 scripts/pin_table.py $(BUILD)/d2drx/final.def doc/pins_d2drx.csv || status=1; \
+	python3 scripts/pin_table.py --partition $(BUILD)/rx_module/final.def doc/pins_rx_module.csv \
+	  --top $(BUILD)/d2drx/final.def --lef $(PARTITION_LEF) || status=1; \
+	exit $$status

@@ -236,6 +236,175 @@ foreach side {max min} {
     record $bus $name $side [eval $options]
   }
 }
+
+# Partition port budgets
+# A partition pin's flat slack is split where the partition's own constraints put its budget. An
+# input's spine side runs from the spine's register to the pin and its partition side on to the
+# partition's register, and outputs are the mirror. The net that crosses the pin counts to the spine side,
+# so an input's arrival is read at the partition's first cell on that net and an output's at the
+# partition cell that drives it. The partition side carries the clock uncertainty, as in the
+# partition's own timing, and the reconvergence credit stays with the side that captures.
+set budget_groups {
+  lane_inputs {lane_data* lane_ready}
+  payload_outputs payload_*
+  control_inputs {rst_n align_start align_point flit_sync flit_number* repair_map* repair_flit* repair_load bus_valid bus_addr* bus_epoch}
+  configuration_inputs cfg_*
+  control_outputs {align_done align_fail* repair_applied lane_grade* spare_candidate* window_end bus_ready bus_rvalid bus_rdata* bus_error bus_repoch}
+  scan {scan_in* scan_en scan_out*}
+}
+
+# The partition's mode constraints are read in an interpreter of their own, in which a port query
+# returns its patterns and the delay and uncertainty commands note their values. Every other command
+# does nothing there.
+proc partition_constraints {file} {
+  set reader [interp create]
+  $reader eval [list set constraints_dir [file dirname [file normalize $file]]]
+  $reader eval {
+    set notes {}
+    rename source tcl_source
+    proc source {file} {
+      if {[string match $::constraints_dir/* [file normalize $file]]} { uplevel #0 [list tcl_source $file] }
+    }
+    proc unknown {args} { return "" }
+    proc get_ports {patterns} { list ports $patterns }
+    proc at_mean_arrival {clock} { list -clock $clock }
+    proc note {kind words} {
+      set values {}
+      for {set index 0} {$index < [llength $words] - 1} {incr index} {
+        set word [lindex $words $index]
+        if {$word in {-max -min -setup -hold}} { dict set values $word [lindex $words [incr index]] }
+      }
+      if {![dict size $values]} {
+        foreach option [expr {$kind eq "uncertainty" ? {-setup -hold} : {-max -min}}] { dict set values $option [lindex $words end-1] }
+      }
+      lappend ::notes [list $kind $values [lindex $words end]]
+    }
+    proc set_input_delay {args} { note input $args }
+    proc set_output_delay {args} { note output $args }
+    proc set_clock_uncertainty {args} { note uncertainty $args }
+  }
+  $reader eval [list tcl_source $file]
+  set notes [$reader eval {set notes}]
+  interp delete $reader
+  return $notes
+}
+
+set notes [partition_constraints [file join $root_dir constraints ${partition}_$mode.sdc]]
+set first [lindex $partitions 0]
+foreach note $notes {
+  lassign $note kind values target
+  if {$kind eq "uncertainty"} {
+    foreach {option value} $values { set uncertainty([string range $option 1 end]) $value }
+    continue
+  }
+  if {[lindex $target 0] ne "ports"} continue
+  foreach pin [get_pins -quiet [lmap pattern [lindex $target 1] { string cat $first / $pattern }]] {
+    set port [string range [get_full_name $pin] [string length $first/] end]
+    foreach {option value} $values { set budget($port,[string range $option 1 end]) $value }
+  }
+}
+
+# The budgets count from the clock at the copy's reference register, chosen as the partition's
+# constraints choose it (the register nearest the mean arrival, midway between early and late). Its
+# late arrival is taken for a setup launch and a hold capture and its early one otherwise, so the
+# spread on the partition's own clock branch stays on the partition side, as in its sign-off.
+foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  set instance [lindex [split $name /] 0]
+  if {$instance ni $partitions} continue
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} continue
+  lappend clock_arrivals($instance) [list $name [expr {($early + $late) / 2.0}] $early $late]
+}
+foreach instance $partitions {
+  set times [lmap entry $clock_arrivals($instance) { lindex $entry 1 }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set ranked [lmap entry $clock_arrivals($instance) { list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name midway early late
+  set reference($instance) [list $name $early $late $mean [llength $times]]
+}
+
+proc finite {value} { expr {[string is double -strict $value] && abs($value) < 1e9} }
+
+# the largest or smallest (pick) of the pins' rise and fall figures, or "" when none is timed
+proc pin_time {pins property pick} {
+  set values {}
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set value [get_property $pin ${property}_$edge]
+      if {[finite $value]} { lappend values $value }
+    }
+  }
+  if {![llength $values]} { return "" }
+  tcl::mathfunc::$pick {*}$values
+}
+
+proc keep_worst {key slack pin} {
+  if {![info exists ::budget_worst($key)] || $slack < [lindex $::budget_worst($key) 0]} {
+    set ::budget_worst($key) [list [format %.1f $slack] $pin]
+  }
+}
+
+set core_period [get_property [get_clocks clk_core] period]
+foreach {group patterns} $budget_groups {
+  foreach instance $partitions {
+    lassign $reference($instance) - reference_early reference_late
+    foreach pin [partition_pins $instance $patterns] {
+      set name [get_full_name $pin]
+      set port [string range $name [string length $instance/] end]
+      set direction [get_property $pin direction]
+      if {![info exists budget($port,max)] || ![info exists budget($port,min)]} { error "$port has no budget in the partition's constraints" }
+      set crossing [get_pins -of_objects [[$pin term] net] -filter "direction == $direction"]
+      set arrival_max [pin_time $crossing arrival_max max]
+      set required_max [pin_time $crossing required_max min]
+      set arrival_min [pin_time $crossing arrival_min min]
+      set required_min [pin_time $crossing required_min max]
+      # A pin counts only where the flat run times a path through it.
+      set timed_max [expr {[finite $arrival_max] && [finite $required_max]}]
+      set timed_min [expr {[finite $arrival_min] && [finite $required_min]}]
+      if {$direction eq "input"} {
+        if {$timed_max} {
+          set launch [expr {$reference_late + $budget($port,max)}]
+          keep_worst $group,$instance,max,spine [expr {$launch - $arrival_max}] $name
+          keep_worst $group,$instance,max,partition [expr {$required_max - $launch}] $name
+        }
+        if {$timed_min} {
+          set launch [expr {$reference_early + $budget($port,min)}]
+          keep_worst $group,$instance,min,spine [expr {$arrival_min - $launch}] $name
+          keep_worst $group,$instance,min,partition [expr {$launch - $required_min}] $name
+        }
+      } else {
+        if {$timed_max} {
+          set capture [expr {$core_period + $reference_early - $uncertainty(setup) - $budget($port,max)}]
+          keep_worst $group,$instance,max,spine [expr {$required_max - $capture}] $name
+          keep_worst $group,$instance,max,partition [expr {$capture - $arrival_max}] $name
+        }
+        if {$timed_min} {
+          set capture [expr {$reference_late + $uncertainty(hold) - $budget($port,min)}]
+          keep_worst $group,$instance,min,spine [expr {$capture - $required_min}] $name
+          keep_worst $group,$instance,min,partition [expr {$arrival_min - $capture}] $name
+        }
+      }
+    }
+    foreach side {max min} {
+      foreach part {spine partition} {
+        set key $group,$instance,$side,$part
+        if {[info exists budget_worst($key)]} {
+          lassign $budget_worst($key) slack pin
+          set port [string range $pin [string length $instance/] end]
+          puts $tsv [join [list budget_$part "$group, $instance" $side $slack $pin [format %.1f $budget($port,$side)]] \t]
+          if {![info exists budget_worst($group,$side,$part)] || $slack < [lindex $budget_worst($group,$side,$part) 0]} {
+            set budget_worst($group,$side,$part) [list $slack $instance]
+          }
+        } else {
+          puts $tsv [join [list budget_$part "$group, $instance" $side - - -] \t]
+        }
+      }
+    }
+  }
+}
+
 close $tsv
 close $paths
 
@@ -259,6 +428,32 @@ foreach channel [list stdout $summary] {
       }
     }
     puts $channel $line
+  }
+  puts $channel "  partition budgets, worst of the copies (ps): spine side, partition side"
+  puts $channel "  (an input's spine side is its reference clock plus budget less its arrival at the first partition\
+    cell on its net, and its partition side is the flat slack less the spine side. Outputs are the mirror.)"
+  foreach {group patterns} $budget_groups {
+    set values [lsort -unique -real [lmap pin [partition_pins $first $patterns] {
+      set budget([string range [get_full_name $pin] [string length $first/] end],max)
+    }]]
+    set line [format "  %-20s %6s" $group [join [lmap value $values { format %.1f $value }] /]]
+    foreach side {max min} label {setup hold} {
+      append line " $label"
+      foreach part {spine partition} {
+        if {[info exists budget_worst($group,$side,$part)]} {
+          lassign $budget_worst($group,$side,$part) slack instance
+          append line [format " %7s (%s)" $slack $instance]
+        } else {
+          append line [format " %7s %12s" - ""]
+        }
+      }
+    }
+    puts $channel $line
+  }
+  foreach instance $partitions {
+    lassign $reference($instance) name early late mean count
+    puts $channel [format "  budget reference of %s: %s, clock at %.1f to %.1f ps (mean of %d registers %.1f ps)" \
+      $instance $name $early $late $count $mean]
   }
   puts $channel "FLAT $mode $corner: setup $totals(max) ps ($failing(max) failing), hold $totals(min) ps ($failing(min) failing),\
     $verdict ([format %.0f $seconds] s)"
