@@ -16,7 +16,7 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # Cells that the DEF reader drew from their LEF outlines take their shapes from the GDS libraries.
-# SRAMs have no GDS in the kit and keep their outlines.
+# The kit has no layout of the SRAMs, so their cells stay empty and named, for the memory's own GDS.
 for path in gds_files.split():
     library = pya.Layout()
     library.read(path)
