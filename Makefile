@@ -196,15 +196,19 @@ include model/model.mk
 include model/murphi/murphi.mk
 include scripts/checks.mk
 include tools/reset_check.mk
+include scripts/handoff.mk
 
-# Every level from its sources to GDS, the sign-off command on each with its figures recorded, then the
-# project's own checks and the cell counts.
+# Every level from its sources to GDS, the sign-off command on each, then the project's own checks, the
+# cell counts and the hand-off views. The figures are recorded by default; a release run passes
+# SIGNOFF_FLAGS=--release, which compares them with the committed record instead.
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff: rx_module d2drx
 	@status=0; \
-	signoff run signoff/rx_module.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/d2drx.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory checks flat-timing reset-check cell-count || status=1; \
+	signoff run signoff/rx_module.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/d2drx.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks flat-timing bus-tables pin-tables reset-check cell-count || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # A picture of a level's layout with its cells coloured by unit: make picture LEVEL=rx_module STAGE=place
@@ -216,15 +220,20 @@ picture:
 	  -rd lefs="$(if $(filter d2drx,$(LEVEL)),$(BUILD)/rx_module/rx_module.lef)" -rd out=$(BUILD)/$(LEVEL)/$(STAGE).png -rd width=450
 
 # Sign-off's function checks: lock, design, bench and coverage at both levels, and mutants over the whole
-# design at the top, whose draw takes in the partition's RTL too.
+# design at the top, whose draw takes in the partition's RTL too. FUNCTION_THREADS sets each level's share.
 TOP_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 PARTITION_FUNCTION_CHECKS ?= lock,design,bench,coverage
-.PHONY: function
+FUNCTION_THREADS ?= $(THREADS)
+.PHONY: function function-rx_module function-d2drx
 function:
 	@status=0; \
-	signoff run signoff/rx_module.toml --only $(PARTITION_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/rx_module.function || status=1; \
-	signoff run signoff/d2drx.toml --only $(TOP_FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/d2drx.function || status=1; \
+	$(MAKE) --no-print-directory function-rx_module || status=1; \
+	$(MAKE) --no-print-directory function-d2drx || status=1; \
 	exit $$status
+function-rx_module:
+	signoff run signoff/rx_module.toml --only $(PARTITION_FUNCTION_CHECKS) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/rx_module.function
+function-d2drx:
+	signoff run signoff/d2drx.toml --only $(TOP_FUNCTION_CHECKS) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/d2drx.function
 
 # The whole CI, with a pass and fail count at the end.
 .PHONY: ci-all

@@ -18,24 +18,30 @@ run_step() {
   fi
 }
 
-# function checks, one level after the other, beside the layout steps
-( make --no-print-directory function > build/ci/function.log 2>&1; echo $? > build/ci/function.status ) &
-function_job=$!
+# Function checks of both levels side by side, beside the layout steps, on the machine's 15 cores: four
+# for the partition's bench and coverage, seven for the top's, whose mutants take longest, and four for
+# the layout.
+for level in rx_module:4 d2drx:7; do
+  ( make --no-print-directory function-${level%:*} FUNCTION_THREADS=${level#*:} > build/ci/function_${level%:*}.log 2>&1
+    echo $? > build/ci/function_${level%:*}.status ) &
+done
 
 for step in model-selftest reset-check reset-check-selftest ci-flow ci-flow-selftest rx_module-equivalence \
     rx_module-check rx_module-check-selftest early; do
   run_step "$step"
 done
 
-wait "$function_job"
-echo "== function"
-cat build/ci/function.log
-if [ "$(cat build/ci/function.status)" = 0 ]; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-  missed="$missed function"
-fi
+wait
+for level in rx_module d2drx; do
+  echo "== function-$level"
+  cat build/ci/function_$level.log
+  if [ "$(cat build/ci/function_$level.status)" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    missed="$missed function-$level"
+  fi
+done
 
 [ -z "$missed" ] || echo "failed steps:$missed"
 echo "$passed passed, $failed failed"
