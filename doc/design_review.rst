@@ -172,8 +172,10 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
        of module 2" and "stray marker word" (on lane 0 of module 0, three cycles before the measured
        marker). The last case first failed: every module failed four alignments before the port was
        measured again, because the observation had opened in the middle of a train. An observation now
-       opens only on a marker after ``DESKEW_DEPTH`` quiet cycles, and all three cases pass. A measurement that starts between the train and a late lane, and an
-       early lane 0 that qualifies alone, are not covered by a run.
+       opens only on a marker after ``DESKEW_DEPTH`` quiet cycles, and all three cases pass. A measurement
+       that starts between the train and a late lane is not covered by a run, because the bench does not
+       place the start of the measurement against the trains. An early lane 0 that qualifies alone is not
+       covered by a run either.
    * - 18
      - Lane 9 of module 2 stuck at zero gives the PHY nothing to lock to, and ``phy_rx_ready[2]`` means word
        lock on every lane of the module, so it stays low. Module 2 never sends ``TRAIN_REQ``, and the
@@ -201,7 +203,8 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
        grades the lanes that failed the alignment failing when the start applies.
      - bench run ``test=link_faults`` covers both parts of the fix. Dead spares read as skipped and failing
        in case "spare lanes", and a spared data lane reads as failing in case "lane 9 of module 2". Automatic
-       repair with dead lanes is not covered by a run.
+       repair with dead lanes is not covered by a run, because part auto_repair of ``test=ranking`` starts
+       with every lane alive.
    * - 20
      - The give-up rule cannot be built or checked from the text. Module 2 gives up with lanes 3, 9 and 12
        failed, and the far die then sends ``TRAIN_REQ`` for it. *Sideband protocol* (Exchanges) answers
@@ -216,8 +219,10 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
        agreed map nor spared counts. The count restarts on a clean or spared alignment, a retrain command,
        a core reset and at the give-up. Link enable cleared ends the give-up, as do a retrain command and
        the moment no module is starting or running.
-     - bench run ``test=link_faults``, cases "three dead lanes" (give-up, far ``TRAIN_REQ`` while given up,
-       link enable cleared and set, retrain command) and "three dead lanes before a register reset"
+     - bench run ``test=link_faults``, cases "three dead lanes of module 0" and "three dead lanes" (a core
+       reset after the second or third failure, then four trainings to the give-up, far ``TRAIN_REQ`` while
+       given up, link enable cleared and set, retrain command) and "three dead lanes before a register
+       reset"
    * - 21
      - The models no longer describe the protocol. The sideband model starts every module with the map
        that both dies last agreed, while a start now carries a map made from the failed lanes. A module that
@@ -277,8 +282,12 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
      - minor
      - As proposed, with lanes 0 and 1 of every module. A lone qualifying lane is still taken unchecked, as
        *Sideband protocol* (Training) states.
-     - Not covered by a run. The far-die model has no stuck bit, and case "lane 0 of module 0" of bench run
-       ``test=link_faults`` only takes the flit number from the other lanes 0 and 1.
+     - bench run ``test=link_faults``, case "a lone number lane with a wrong number" (in the measured marker
+       beat 1 of lane 0 of module 0 is another multiple of 16 and the other lanes 0 and 1 are no multiple
+       of 16, so every module fails four alignments and the port is measured again), and cases "four
+       against four", "three against two" and "two against two" (the pair with the lower lane wins). The
+       far-die model changes beat 1 of that one marker, so a stuck bit that stays on the lane is not
+       covered by a run.
    * - 26
      - A module that gave up reads as down (0) in ``LINK_STATUS``, the same as a module in the quiet time.
        The stop is "logged as a module event", but no log holds module events (the event log holds
@@ -304,8 +313,9 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
      - As proposed, except that no ignore time remains: a dropped observation opens again on the next
        marker.
      - bench run ``test=link_faults`` checks the 13-cycle latency after every case, counted from the latest
-       lane in the measured span. A measurement that starts mid-train and a latest lane with a bad beat 1 are
-       not covered by a run.
+       lane in the measured span. A measurement that starts mid-train is not covered by a run, because an
+       observation now opens only at the head of a train and the bench does not place the start. A latest
+       lane with a bad beat 1 is not covered by a run either.
 
 Findings of the closure reading
 -------------------------------

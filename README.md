@@ -84,9 +84,10 @@ Known weaknesses, found by the tests and by reading:
 - The start map that spares a failed lane at link-up pairs it with the agreed map's lower skip, by
   position, since the spine holds no lane grades (*Design review* row 22).
 - Where only one of the eight lanes 0 and 1 shows the marker at a port measurement, its flit number is
-  taken unchecked; a wrong number fails every lane and the port is measured again. A stuck bit on that
-  lane and a two-against-two vote are not covered by a bench run, nor are a measurement that starts
-  between a train and a late lane, and automatic repair with dead lanes (*Design review*, rows 17 to 27).
+  taken unchecked; a wrong number fails every lane and the port is measured again. Bench run
+  `test=link_faults` covers that case and votes of four against four, three against two and two against
+  two. A stuck bit that stays on the lane, a measurement that starts between a train and a late lane,
+  and automatic repair with dead lanes are not covered by a bench run (*Design review*, rows 17 to 27).
 - A window end that reaches the sequencer up to 32 cycles after a repair applies is ignored, so a fresh
   candidate from a window that ends just after the switch waits for the next window end.
 - Mutants that survive, each because no legal input reaches the changed logic (argued by reading, not
@@ -95,12 +96,19 @@ Known weaknesses, found by the tests and by reading:
   the cycle after reset while the module is down; and lane station 3's lock stuck high, since the
   sequencer's `align_start` reaches the partition on the same edge as the station's lock and stops the
   module in every state in which the partition's own lock input would.
-- Mutants that survive the top's draw after the link-up change, for which a better test is still owed:
-  the flit-number vote's agreement count (bit 1 stuck at 0) and a candidate's age (bit 3 of its
-  increment inverted), the candidate capture's reset by `measure`, the partition's two-failed-lanes test
-  (`fail_spareable`), the sequencer's count reset and its lone-failure rule (four failures with no other
-  module running). The first two need a vote in which counts above one decide, and the last a port in
-  which every module fails four times.
+- The flit counter's capture of beat 1 on a number lane with its reset and `measure` term stuck at 0
+  also survives, because no legal input reaches it. The extra captures come only in cycles in which the
+  candidate's age is set to its saturated value, and a candidate of that age never qualifies, since the
+  end of the best span is at most 38 cycles old at the vote. The next capture that can qualify sets the
+  age and the number together, so the vote never reads a stale number.
+- Three mutants of the top's last full draw survive with a test still owed. The vote's agreement count
+  with bit 1 stuck at 0 is one multiplexer of the count of one candidate against one other, and only a
+  tie in which that candidate is the lowest lane of its number can show it. The cases of
+  `test=link_faults` catch it for lane 0 of module 0 against the last two number lanes, not for the drawn
+  pair. The lone-failure rule stuck at 0 is the term of module 1 alone, and the lone wrong number makes
+  every module fail at once, so another module's term measures the port again. It needs module 1 as the
+  only module with lock. The count reset at a core reset is the one of module 0, and it is caught by the
+  case "three dead lanes of module 0", which was added after the last mutant run.
 - The top's drop analysis loads each partition's power at one point, not over its supply pins.
 - `make ci-all` was not run on the final commit of this session; the last CI pass is on commit 9495ea9.
 
