@@ -195,7 +195,43 @@ Latency
 
 The specification's limit is 18 cycles, so 5 cycles remain for stations that placement may still ask
 for. If one bus of one pair needs a second station, the same bus of the other pair gets a delay
-register, so every module keeps the same latency.
+register, so every module keeps the same latency. No station was added, so every bus has one
+station, and every module's flit takes 13 cycles.
+
+The testbench holds that figure. Its fabric monitor measures each delivered flit from the edge on which
+the latest lane's first beat is captured in the PHY boundary register to the edge on which the flit's
+first half leaves the fabric output register, and the run fails unless every module's smallest and
+largest figure are both 13. The check is made at these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - where the latency is checked
+   * - ``test=workload``
+     - sustained traffic at full rate on every module (2,000 flits per 1,000 cycles)
+   * - ``test=skew +phase=0``, ``+phase=1``
+     - lane skews of 0 to 6 cycles, different for each lane and module, at both flit phases, and again
+       after a repair on the module with the latest lane
+   * - ``test=repair``
+     - after repairs whose acknowledgement comes at N - D - 1, N - D and N - D + 1
+   * - ``test=retrain``
+     - after module 2 retrains alone in mid-traffic
+   * - ``test=reset_core``
+     - after ``rst_core_n`` alone in mid-traffic, once the port has retrained
+   * - ``test=reset_reg``
+     - after ``rst_reg_n`` alone in mid-traffic, with traffic running through it
+   * - ``test=cross``
+     - after a far-die retrain request that crosses our repair request
+   * - ``test=ranking``
+     - after automatic repair at every window length
+   * - ``test=link_faults``
+     - after each link-up case, counted from the latest lane of the measured span
+
+Sign-off runs these on the RTL (its bench check) and on the final netlists (its gate-level check, from
+three random start states and from all ones): at the top with the spine's final netlist and the
+partitions as RTL, and at the partition's level with the partition's final netlist in all four copies.
+The release record in ``runs/`` names the commit and the runs that passed.
 
 Memories
 --------
