@@ -221,8 +221,9 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
        the moment no module is starting or running.
      - bench run ``test=link_faults``, cases "three dead lanes of module 0" and "three dead lanes" (a core
        reset after the second or third failure, then four trainings to the give-up, far ``TRAIN_REQ`` while
-       given up, link enable cleared and set, retrain command) and "three dead lanes before a register
-       reset"
+       given up, link enable cleared and set, retrain command), "three dead lanes before a register
+       reset" and "module 1 alone with a wrong number" (the only module with lock fails four alignments,
+       retrains and the port is measured again)
    * - 21
      - The models no longer describe the protocol. The sideband model starts every module with the map
        that both dies last agreed, while a start now carries a map made from the failed lanes. A module that
@@ -284,7 +285,8 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
        *Sideband protocol* (Training) states.
      - bench run ``test=link_faults``, case "a lone number lane with a wrong number" (in the measured marker
        beat 1 of lane 0 of module 0 is another multiple of 16 and the other lanes 0 and 1 are no multiple
-       of 16, so every module fails four alignments and the port is measured again), and cases "four
+       of 16, so every module fails four alignments and the port is measured again), case "module 1 alone
+       with a wrong number" (the same on lane 0 of module 1, the only module with lock), and cases "four
        against four", "three against two" and "two against two" (the pair with the lower lane wins). The
        far-die model changes beat 1 of that one marker, so a stuck bit that stays on the lane is not
        covered by a run.

@@ -101,14 +101,16 @@ Known weaknesses, found by the tests and by reading:
   candidate's age is set to its saturated value, and a candidate of that age never qualifies, since the
   end of the best span is at most 38 cycles old at the vote. The next capture that can qualify sets the
   age and the number together, so the vote never reads a stale number.
-- Three mutants of the top's last full draw survive with a test still owed. The vote's agreement count
-  with bit 1 stuck at 0 is one multiplexer of the count of one candidate against one other, and only a
-  tie in which that candidate is the lowest lane of its number can show it. The cases of
-  `test=link_faults` catch it for lane 0 of module 0 against the last two number lanes, not for the drawn
-  pair. The lone-failure rule stuck at 0 is the term of module 1 alone, and the lone wrong number makes
-  every module fail at once, so another module's term measures the port again. It needs module 1 as the
-  only module with lock. The count reset at a core reset is the one of module 0, and it is caught by the
-  case "three dead lanes of module 0", which was added after the last mutant run.
+- The vote's agreement count with bit 1 stuck at 0 survives as well, because no input changes the vote.
+  The drawn multiplexer holds the count of lane 0 of module 1 after its comparisons with lanes 0 and 1 of
+  module 0, lane 1 of module 1 and lane 0 of module 2, and the bit is set there only when two or three of
+  those four lanes qualify with its number. If one of them is lane 0 or 1 of module 0, that lane comes
+  earlier in the vote with the full count and wins first. Otherwise lane 1 of module 1 is one of them and
+  comes right after lane 0 with the full count, so no other number can win the tie in between. A model
+  of the vote written from the RTL, `tests/cases/vote_count_enumeration.py`, runs every set of qualified
+  lanes with every grouping of their numbers (1,059,840 cases) and gives the same number and validity
+  with and without the fault. Run on lane 0 of module 0 after lane 1 of module 3 (`0 7`), the same
+  model finds 2,540 differing cases, and the votes of `test=link_faults` catch that fault.
 - The top's drop analysis loads each partition's power at one point, not over its supply pins.
 - `make ci-all` was not run on the final commit of this session; the last CI pass is on commit 9495ea9.
 
