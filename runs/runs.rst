@@ -200,3 +200,23 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 19,563 cells synthesized
      - ``2026-12-23-link-up-dead-lanes.rst``
+   * - release 1.0, clean checkout (``make signoff``, ``--release``)
+     - rx_module
+     - route, eco, final
+     - +43.8 (sign-off +45.4)
+     - 0
+     - +6.2 (sign-off +7.2)
+     - 0
+     - 0
+     - 23,728 cells synthesized, 53.4%
+     - ``2026-12-23-release-1.0.rst``
+   * - release 1.0, clean checkout (``make signoff``, ``--release``)
+     - d2drx
+     - route, eco, final
+     - +37.0 (sign-off +46.5)
+     - 0
+     - +6.0 (sign-off +5.6)
+     - 0
+     - 0
+     - 19,563 cells synthesized
+     - ``2026-12-23-release-1.0.rst``
