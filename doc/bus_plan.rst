@@ -70,8 +70,9 @@ The tables are written by ``scripts/bus_tables.py`` (``make bus-tables``) from t
 DEF. Each level's netlist and extracted parasitics come from its own sign-off output, and the
 partition's are read once for each of the four copies. Each mode and corner is timed in a session of
 its own. Each figure is the worst over the four copies, and the copy is named. The SRAMs have a
-typical-only view, so paths that start at an SRAM are estimates. The run that made the figures is
-named at the top of the included file and in the release record in ``runs/``.
+typical-only view, so paths that start at an SRAM are estimates. The figures are those of the release
+1.0 run (run record *Release 1.0: make signoff from a clean checkout with the release bars*), which
+wrote these tables again and found them unchanged.
 
 The budget tables split each partition pin's flat slack into a spine side and a partition side. For
 an input, the spine side is the partition's budget (its input delay) plus the clock at the copy's

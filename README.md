@@ -7,15 +7,17 @@ lane grades, trades repair and retrain requests with the far die over a sideband
 54-byte payloads per cycle on an 864-bit fabric stream. The top level `d2drx` is the spine; it places
 four copies of the hardened partition `rx_module`.
 
-![d2drx routed, cells coloured by unit; the flit counter in pink near the sideband pins (run 2026-12-23, link-up with dead lanes)](runs/2026-12-23-top-final.png)
+![d2drx routed, cells coloured by unit; the flit counter in pink near the sideband pins (run 2026-12-23, link-up with dead lanes, whose layout release 1.0 rebuilt byte for byte)](runs/2026-12-23-top-final.png)
 
-Both levels are signed off: the whole runs of the sign-off command end in SIGNOFF PASS for
-`rx_module` and for `d2drx`, and the project's own checks pass, flat timing of both levels included.
+Release 1.0 is commit 42011d4. Its `make signoff` from a clean checkout, with the sign-off command's
+release bars (`SIGNOFF_FLAGS=--release`), gives SIGNOFF PASS for `rx_module` and for `d2drx`, and every
+own check and the hand-off read-back pass (`runs/2026-12-23-release-1.0.rst`). The figures below come
+from that run.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of 23 December 2026 on the link-up RTL (`runs/2026-12-23-link-up-dead-lanes.rst`).
-Power and drop rest on the SRAMs' typical-only model at the specification's 1.5 mW each, so they are estimates.
+Power and drop rest on the SRAMs' typical-only model at the specification's 1.5 mW each, so they are
+estimates.
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
@@ -23,14 +25,15 @@ Power and drop rest on the SRAMs' typical-only model at the specification's 1.5 
 | register clock | 562.5 MHz, divided and synchronous | generated in the spine, timed with clk_core | `constraints/d2drx_clocks.sdc` |
 | scan shift | 200 MHz, full scan | every chain shifts at both levels (8 per partition; 40 at the top, 32 of them through the partitions) | `make checks` |
 | throughput | 2,000 flits per 1,000 cycles | 2,000 (bench, `test=workload`) | `runs/signoff.csv` |
-| latency | at most 18 cycles, same for all modules | 13 cycles, spread 0 (bench, skews 0 to 6 cycles) | `runs/signoff.csv` |
+| latency | at most 18 cycles, same for all modules | 13 cycles for every module in every run that checks it, on the RTL and both levels' final netlists | *Specification*, Latency |
 | cells as placed | about 110,000 and 8 SRAMs | 114,475 synthesized, 145,295 placed (whole die, see Cell counts) | `make cell-count` |
 | partition utilization | 52% | 53.4% routed (SRAMs and taps included) | `scripts/check_utilization.py` |
 | channel between partitions | at most 12 um | 9.72 um | `scripts/check_channel.py` |
 | SLVT share | at most 32% of cells | 2.4% (rx_module), 3.1% (whole die) | `scripts/check_slvt_share.py` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29%, top 1.71% from 49 bump sites per rail (estimates) | `runs/excerpts/2026-12-23-d2drx-signoff-pass.txt` |
-| power | none | rx_module 20.7 mW, d2drx 102.5 mW with four partitions (estimates) | `runs/signoff.csv` |
-| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +44.6 ps (slow), hold +5.6 ps (fast); shift hold +5.6 ps | `runs/excerpts/2026-12-23-own-checks.txt` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29%, top 1.71% from 49 bump sites per rail (estimates) | `runs/excerpts/2026-12-23-release-1.0.txt` |
+| power | none | rx_module 20.7 mW, d2drx 102.4 mW with four partitions (estimates) | `runs/signoff.csv` |
+| port budget for each partition | a budget each | six budget groups, checked against flat timing; the far pair's lane budget is 88.5 ps over on the spine side (see Known weaknesses) | *Spine bus plan*, Flat slack |
+| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +44.6 ps (slow), hold +5.6 ps (fast); shift hold +5.6 ps | `runs/2026-12-23-release-1.0.rst` |
 
 ## Cell counts
 
@@ -48,10 +51,10 @@ copies of the partition. `make cell-count` writes the breakdown by layout stage 
 
 The RTL was frozen at commit eeb0e84 and changed once after it, at commit 7374cbd, for link-up with
 dead lanes and one repair per failed lane in automatic mode. The reasons are the failing cases of the
-closure review, and *Design review* rows 17 to 27 give each with its fix and its bench run; the record
+closure review, and *Design review* rows 17 to 32 give each with its fix and its bench run; the record
 is `runs/2026-12-23-link-up-dead-lanes.rst`. An RTL change needs a reason from a report, a review or a
-failing test. The outlines did not move, and they are now the die-area goals of the specification's
-limits (13,300 um2 and 76,860 um2):
+failing test. The outlines did not move, and they are the die-area goals of the specification's limits
+(13,300 um2 and 76,860 um2):
 
 | level | die (um) | core (um) |
 | --- | --- | --- |
@@ -63,23 +66,29 @@ spine width and the channel in `flow/d2drx.tcl`.
 
 ## Status
 
-`signoff/pending` is empty. The last whole runs, on the final layouts of the link-up RTL:
+`signoff/pending` is empty.
 
 | level | verdict | checks | coverage (lines, branches) | mutants (all, control) |
 | --- | --- | --- | --- | --- |
-| rx_module | SIGNOFF PASS | 28 pass | 99.8%, 97.7% | 27 of 30, 20 of 20 |
-| d2drx | SIGNOFF PASS | 29 pass | 98.4%, 95.2% | 27 of 30, 16 of 20 (1 equivalent) |
+| rx_module | SIGNOFF PASS (release) | 29 pass | 99.8%, 97.7% | 27 of 30, 20 of 20 |
+| d2drx | SIGNOFF PASS (release) | 30 pass | 98.7%, 95.5% | 28 of 30, 18 of 20 |
 
-Both runs wrote their figures to `runs/signoff.csv` (`--record`); the excerpts are
-`runs/excerpts/2026-12-23-rx_module-signoff-pass.txt` and `runs/excerpts/2026-12-23-d2drx-signoff-pass.txt`.
-The own checks (`make checks flat-timing reset-check cell-count`) pass on the same layouts: scan shift
-through every chain, SLVT share, utilization, channels, clock report, flat timing of both levels
-(functional setup +44.6 ps, hold +5.6 ps; shift hold +5.6 ps) and the four-state reset check
-(`runs/excerpts/2026-12-23-own-checks.txt`). These runs were made in the working build, not by `make
-signoff` from a clean checkout, which is still to be repeated on this RTL; the last clean-checkout pass
-is on commit 6bfb715.
+The figures of both levels were recorded in `runs/signoff.csv` by whole runs on the same layouts, and
+the release run held them to that record. The own checks pass on the release build: scan shift through
+every chain, SLVT share, utilization, channels, clock report, flat timing of both levels and the
+four-state reset check. After the release, commit 559070e adds one bench case, which raises the top's
+control mutants to 19 of 20 in a mutant run of its own; it changes only the testbench. CI (`make ci-all`)
+passed in 15 minutes on commit 25cc067.
 
-Known weaknesses, found by the tests and by reading:
+Hand-off: `make handoff` (part of `make signoff`) writes the GDS, LEF, Liberty, netlists, SPEF,
+standalone constraints and reports of both levels to `build/handoff`, and reads each view back with the
+tool that consumes it. The timer reproduces sign-off's worst setup and hold of both levels in both modes
+at the three corners from the hand-off files alone. *Integration notes* describe the views, the pins,
+supply, clocks, resets, scan and budgets for the chip team.
+
+## Known weaknesses
+
+Found by the tests and by reading:
 
 - The start map that spares a failed lane at link-up pairs it with the agreed map's lower skip, by
   position, since the spine holds no lane grades (*Design review* row 22).
@@ -112,7 +121,14 @@ Known weaknesses, found by the tests and by reading:
   with and without the fault. Run on lane 0 of module 0 after lane 1 of module 3 (`0 7`), the same
   model finds 2,540 differing cases, and the votes of `test=link_faults` catch that fault.
 - The top's drop analysis loads each partition's power at one point, not over its supply pins.
-- `make ci-all` was not run on the final commit of this session; the last CI pass is on commit 9495ea9.
+- The spine does not keep the lane budget of the far pair. Their lane inputs reach the partition pins
+  88.5 ps after the partition's 355.6 ps budget at the slow corner, because the lane station's clock is
+  late against the partition's mean and the hop takes two buffers. Flat timing meets (+130 ps on that
+  hop), since the partition side keeps 218.9 ps, but a partition rebuilt to use its whole budget would
+  not. The lane budget must grow to about 450 ps, or the far pair's stations move nearer their pins,
+  before the partition is hardened again (*Spine bus plan*, section *Flat slack*).
+- The kit has no layout of its SRAMs, so their cells in the hand-off GDS are empty placeholders, and
+  chip assembly must merge the memories' own layout in.
 
 ## Using it
 
@@ -125,31 +141,35 @@ The test command, which CI runs, is:
     make ci-all
 
 It runs the reference model's self-test, the four-state reset check, sign-off's function checks of both
-levels (coverage included), the partition's flow through global placement with its checks and their
-self-tests, the equivalence proof of that netlist, the floorplan check and the early sign-off of both
-levels, and ends with a line `N passed, N failed`.
+levels (coverage included, mutants at the top), the partition's flow through global placement with its
+checks and their self-tests, the equivalence proof of that netlist, the floorplan check and the early
+sign-off of both levels, and ends with a line `N passed, N failed`. It took 15 minutes on commit 25cc067.
 
 | command | what it does |
 | --- | --- |
 | `make rx_module` | the partition from RTL to GDS and its timing views |
 | `make d2drx` | the top level with four partitions, to GDS |
-| `make signoff` | both levels from a clean checkout, the sign-off command on each, the own checks and flat timing |
+| `make signoff` | both levels to GDS, the sign-off command on each (`--record`, or `SIGNOFF_FLAGS=--release`), the own checks, the bus and pin tables and the hand-off |
+| `make handoff` | the hand-off views of the last signed-off build and their read-back |
 | `make model` | the two Murphi models of the sideband protocol (outside CI) |
 | `make checks` | scan shift through every chain, SLVT share, utilization, channels, clock report |
 | `make cell-count` | cells of both levels after synthesis and by layout stage, with the whole die |
 | `make flat-timing` | both routed levels timed together on their sign-off netlists and parasitics |
+| `make bus-tables` | the bus plan's slack, budget and layer tables from flat timing and the routed top |
+| `make pin-tables` | the pin tables of both levels from the final layouts |
 | `make picture LEVEL=rx_module STAGE=place` | a layout picture with cells coloured by unit |
 
-`build/` holds every result and is never committed. On 8 cores both levels build in about 5 minutes, the
-partition's sign-off run takes about 20 and the top's about 40.
+`build/` holds every result and is never committed. On 8 cores both levels build in about 7 minutes, and the whole `make signoff` took 118 minutes in the release run (sign-off of the partition 30, of the top 57, own checks 21, hand-off 10).
 
 ## Documents
 
-- `doc/specification.rst`: the design, its pipeline, sizes, clocks, resets and test
+- `doc/specification.rst`: the design, its pipeline, sizes, latency, clocks, resets and test
 - `doc/interface.rst`: ports, registers, flits, training, resets and what happens when requests meet
 - `doc/sideband.rst`: the sideband protocol and what its models check
 - `doc/constraints.rst`: clocks, port budgets and the partition's budget
-- `doc/bus_plan.rst`: the spine's buses, their stations, layers and flat slack
-- `doc/integration.rst`: notes for chip integration
+- `doc/bus_plan.rst`: the spine's buses, their stations, layers, flat slack and budget split
+- `doc/integration.rst`: notes for chip integration, with the hand-off views
+- `doc/pins_d2drx.csv`, `doc/pins_rx_module.csv`: pin tables, generated
 - `doc/design_review.rst`: the review findings and the test or run that covers each
 - `runs/`: the runs table and a record of each run that decided something
+- `tools/README.rst`: the tools, their versions and the steps each runs
