@@ -199,7 +199,7 @@ that folder holds the read-back lines, and the release record in ``runs/`` quote
      - both levels at the SS, TT and FF extraction corners
      - sign-off's extraction (the kit has one set of rules, so the three files are equal)
    * - ``sdc``
-     - each level in the ``func`` and ``shift`` modes, one file per corner, with every helper resolved
+     - each level in the ``func`` and ``shift`` modes, one file per corner, with every procedure of the constraints resolved
      - the timer's constraint writer; the port budgets count from a reference register that each corner
        picks on its own, so each corner has its own file
    * - ``reports``
