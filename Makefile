@@ -74,7 +74,7 @@ $(BUILD)/$(1)/inputs/scan: $(BUILD)/$(1)/floorplan.odb flow/scan_swap.tcl $$($(1
 $(1)-place_global: $(BUILD)/$(1)/place_global.odb
 $(BUILD)/$(1)/place_global.odb: $(BUILD)/$(1)/inputs/place_global
 	$$(call run_stage,$(1),place_global,place_global)
-$(BUILD)/$(1)/inputs/place_global: $(BUILD)/$(1)/scan.odb flow/place_global.tcl flow/scan_stitch.tcl $$($(1)_LAYOUT_INPUTS) FORCE
+$(BUILD)/$(1)/inputs/place_global: $(BUILD)/$(1)/scan.odb flow/place_global.tcl flow/place_stations.tcl flow/scan_stitch.tcl $$($(1)_LAYOUT_INPUTS) FORCE
 	$$(stamp)
 
 $(1)-place: $(BUILD)/$(1)/place.odb
@@ -207,7 +207,7 @@ signoff: rx_module d2drx
 	@status=0; \
 	signoff run signoff/rx_module.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/d2drx.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks flat-timing bus-tables pin-tables reset-check cell-count || status=1; \
+	$(MAKE) -k --no-print-directory checks flat-timing bus-tables bus-tables-selftest pin-tables reset-check cell-count || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

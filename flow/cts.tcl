@@ -91,7 +91,9 @@ estimate_parasitics -placement
 # latest register. Sinks that the settings name are delayed by a chain of clock buffers until their
 # registers meet the spine's clk_core registers on average at the slow corner: clk_reg's tree, which
 # hangs behind the divider ahead of clk_core's tree, and each partition by the mean of its view's
-# earliest and latest insertion delay. Both corners are reported.
+# earliest and latest insertion delay. Where the settings name stations, a partition meets the mean of
+# its own stations' registers instead, since its port budgets count from its mean and those registers
+# are the ones that launch and capture at its pins. Both corners are reported.
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
   if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk_core arrival at $pin" }
@@ -136,8 +138,9 @@ proc worst_launch_slack {cell} {
   sta::time_sta_ui [[lindex $paths 0] slack]
 }
 
-proc close_clock_gap {name pin side measure {launcher ""}} {
-  set target [mean_clock_arrival clk_core slow]
+proc close_clock_gap {name pin side measure {launcher ""} {target_measure ""}} {
+  if {$target_measure eq ""} { set target_measure [list mean_clock_arrival clk_core] }
+  set target [{*}$target_measure slow]
   set before [{*}$measure slow]
   set gap [expr {$target - $before}]
   set floor [expr {$launcher eq "" ? -1e9 : min(0.0, [worst_launch_slack $launcher])}]
@@ -153,9 +156,23 @@ proc close_clock_gap {name pin side measure {launcher ""}} {
     set ::clock_buffer_step [expr {([{*}$measure slow] - $before) / $count}]
     set gap [expr {$target - [{*}$measure slow]}]
   }
-  set fast_gap [expr {[mean_clock_arrival clk_core fast] - [{*}$measure fast]}]
-  puts [format "CLOCK BALANCE: %s %d buffers, %.1f ps before clk_core's registers at the slow corner (was %.1f), %.1f at the fast%s" \
-    $name $count $gap [expr {$target - $before}] $fast_gap $stop]
+  set fast_gap [expr {[{*}$target_measure fast] - [{*}$measure fast]}]
+  set against [expr {[lindex $target_measure 0] eq "mean_clock_arrival" ? "clk_core's registers" : "its stations"}]
+  puts [format "CLOCK BALANCE: %s %d buffers, %.1f ps before %s at the slow corner (was %.1f), %.1f at the fast%s" \
+    $name $count $gap $against [expr {$target - $before}] $fast_gap $stop]
+}
+
+# mean arrival at the registers of a copy's stations, the station patterns' * standing for its number
+proc station_arrival {index corner} {
+  set times {}
+  foreach pattern $::stations {
+    foreach pin [get_pins -quiet [string map [list * $index] $pattern].*/CLK] {
+      if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      lappend times [clock_arrival [get_full_name $pin] $corner]
+    }
+  }
+  if {![llength $times]} { error "no station register of copy $index" }
+  expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -181,9 +198,13 @@ if {[info exists delayed_partitions] && $delayed_partitions} {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $block_names} continue
     set pin [$inst getName]/$partition_clock_pin
     set master [[$inst getMaster] getName]
+    set target_measure ""
+    if {[info exists stations] && [regexp {(\d+)$} [$inst getName] -> index]} {
+      set target_measure [list station_arrival $index]
+    }
     close_clock_gap [$inst getName] $pin load [list apply {{pin master corner} {
       expr {[clock_arrival $pin $corner] + [view_insertion $master $corner]}
-    }} $pin $master] [$inst getName]
+    }} $pin $master] [$inst getName] $target_measure
   }
 }
 

@@ -30,6 +30,15 @@ set fences {
 
 # placement
 set place_density 0.60
+# Stations sit beside their partition's pin band, each register level with its pin, in columns from
+# station_edge_gap off the partition's edge (its halo and the row's end cap). A lane's 16 lane pins and
+# 27 payload pins span 6.4 um of the band (24 rows), so its 43 registers fill about two columns there,
+# and four columns leave half the spots to their inverters and buffers.
+set stations {u_lane_station_* u_payload_station_* u_control_station_*}
+set station_edge_gap 2.3
+set station_column_pitch 2.16
+set station_columns 4
+set station_search 12.0
 # The register clock's divider, its test mux and root buffer sit under the clk_core pin, and the
 # divider takes its clock from the port's own net, ahead of the tree, so clk_reg starts early.
 set clock_root_cells {

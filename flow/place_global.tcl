@@ -3,7 +3,14 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$design.tcl
 load_checkpoint scan
 
+if {[info exists stations]} { source $flow_dir/place_stations.tcl }
+
 global_placement -timing_driven -skip_io -density $place_density
+
+# Station registers are legalized with the other cells from here on.
+if {[info exists stations]} {
+  foreach inst $station_registers { $inst setPlacementStatus PLACED }
+}
 
 # clock root cells
 # Cells that the settings name go in a row just inside the core under the clock pin, side by side, and
