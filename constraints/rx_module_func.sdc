@@ -6,4 +6,5 @@ source [file join [file dirname [info script]] rx_module_clocks.sdc]
 set_case_analysis 0 [get_ports scan_en]
 
 set test_input_share 0.50
+set test_output_share 0.50
 source [file join [file dirname [info script]] rx_module_ports.sdc]

@@ -40,11 +40,23 @@ output_pct = [0, 40]
 
 [[timing.port]]
 name = "cfg_*"
-input_pct = [0, 70]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 75]
+output_pct = [0, 75]
 
 [[timing.port]]
 name = "*"
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_pct = [0, 60]
+output_pct = [0, 55]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
