@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Tables of the spine bus plan: flat slack of every hop, the partition's port budgets, and layer shares."""
+"""Tables of the spine bus plan: flat slack of every hop, the partition's port budgets, station positions and
+layer shares. Fails when either side of a partition budget is negative in any mode or corner."""
 
 # A hop's wiring is every net on a path from its start to its end in the routed top: the nets that a
 # forward walk from the start and a backward walk from the end both reach. The walks pass through
@@ -111,6 +112,39 @@ def budget_slacks(rows):
     return worst, budgets
 
 
+def budget_check(reports, modes, corners):
+    """{(group, side, part): (slack, copy, mode, corner)}, the worst of every mode and corner."""
+    worst = {}
+    for mode in modes:
+        for corner in corners:
+            slacks, _ = budget_slacks(reports[(mode, corner)])
+            for key, (slack, instance) in slacks.items():
+                if key not in worst or slack < worst[key][0]:
+                    worst[key] = (slack, instance, mode, corner)
+    return worst
+
+
+def check_figure(entry):
+    if entry is None:
+        return "-"
+    slack, instance, mode, corner = entry
+    return f"{slack:.1f} ({copy_label(instance)}, {mode}, {corner})"
+
+
+def budget_failures(worst):
+    failures = []
+    for group, label in GROUPS:
+        for side in ("max", "min"):
+            for part in ("spine", "partition"):
+                entry = worst.get((group, side, part))
+                if entry is None:
+                    failures.append(f"{group}: no {'setup' if side == 'max' else 'hold'} figure of the {part} side")
+                elif entry[0] < 0:
+                    failures.append(f"{group}: {'setup' if side == 'max' else 'hold'} on the {part} side is {entry[0]:.1f} ps"
+                                    f" ({copy_label(entry[1])}, {entry[2]} mode, {entry[3]} corner)")
+    return failures
+
+
 def figure(entry):
     if entry is None:
         return "-"
@@ -138,6 +172,79 @@ def read_lef_pins(paths):
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
     return pins
+
+
+def read_lef_pin_boxes(paths, master_name):
+    """{pin: (x0, y0, x1, y1)} of one macro's pins, and its size, in um."""
+    boxes, size = {}, None
+    for path in paths:
+        master = pin = None
+        with layout_reader.open_text(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = words[1]
+                elif master == master_name and words[0] == "SIZE":
+                    size = (float(words[1]), float(words[3]))
+                elif master == master_name and words[0] == "PIN":
+                    pin = words[1]
+                elif master == master_name and pin and words[0] == "RECT" and pin not in boxes:
+                    boxes[pin] = tuple(float(value) for value in words[1:5])
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return boxes, size
+
+
+def station_rows(netlist, def_path, lef_paths):
+    """Per station and copy: registers, their bounding box, and their distance to the partition pin each one
+    drives or reads, through the combinational cells between them."""
+    layout = layout_reader.Def(def_path)
+    places = {name.replace("\\", ""): location for name, _, location in layout.components}
+    cell_sizes = layout_reader.lef_sizes(lef_paths)
+    boxes, size = read_lef_pin_boxes(lef_paths, netlist.partition_master)
+    if not boxes or size is None:
+        sys.exit(f"FAIL bus tables: no pin shapes of {netlist.partition_master} in the LEF files")
+
+    def pin_center(instance, pin):
+        x0, y0, x1, y1 = boxes[pin]
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        origin_x, origin_y, orientation = places[instance]
+        if orientation in ("FN", "S"):
+            x = size[0] - x
+        if orientation in ("FS", "S"):
+            y = size[1] - y
+        return origin_x + x, origin_y + y
+
+    partition_pins = collections.defaultdict(list)
+    for (instance, pin), net in netlist.pin_net.items():
+        if instance != "PIN" and netlist.masters[instance] == netlist.partition_master:
+            partition_pins[net].append((instance, pin))
+
+    groups = collections.defaultdict(list)
+    for instance, master in netlist.masters.items():
+        found = re.match(r"(u_(lane|payload|control)_station_\d+)\.", instance)
+        if not found or not re.match(r"^(SDF|DFF)", master):
+            continue
+        ends = []
+        for pin in netlist.cell_pins[instance]:
+            net = netlist.pin_net[(instance, pin)]
+            if netlist.direction(instance, pin) == "output":
+                reached = netlist.walk({net}, True)
+            elif pin == "D":
+                reached = netlist.walk({net}, False)
+            else:
+                continue
+            ends += [end for reached_net in reached for end in partition_pins.get(reached_net, [])]
+        if not ends:
+            sys.exit(f"FAIL bus tables: station register {instance} reaches no partition pin")
+        x, y, _ = places[instance]
+        width, height = cell_sizes[master]
+        x, y = x + width / 2, y + height / 2
+        pin_x, pin_y = pin_center(*ends[0])
+        groups[found.group(1)].append((x, y, abs(x - pin_x) + abs(y - pin_y), abs(y - pin_y), ends[0][0]))
+    return groups
 
 
 def read_nets(path):
@@ -286,10 +393,10 @@ def main():
     parser.add_argument("--reports", required=True, help="folder of the flat timing reports")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="slow fast")
-    parser.add_argument("--top", required=True, help="routed DEF of the top")
+    parser.add_argument("--top", help="routed DEF of the top, for the tables")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the partition")
     parser.add_argument("--partition", default="rx_module")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="tables to write; without it only the budget check runs")
     arguments = parser.parse_args()
     modes = arguments.modes.split()
     corners = arguments.corners.split()
@@ -297,6 +404,15 @@ def main():
         sys.exit("FAIL bus tables: both the slow and the fast corner's reports are needed")
 
     reports = read_reports(arguments.reports, modes, corners)
+    worst = budget_check(reports, modes, corners)
+    failures = budget_failures(worst)
+    if not arguments.out:
+        for failure in failures:
+            print(f"FAIL budget {failure}")
+        print(f"BUDGET CHECK: {'FAIL' if failures else 'PASS'} ({len(GROUPS)} groups, {len(modes)} modes, {len(corners)} corners)")
+        return 1 if failures else 0
+    if not arguments.top:
+        sys.exit("FAIL bus tables: the tables need the routed top (--top)")
     sources = ", ".join(f"flat_{mode}_{corner}.tsv" for mode in modes for corner in corners)
     lines = [f".. generated by scripts/bus_tables.py from {arguments.reports}/ ({sources}) and {arguments.top}", ""]
 
@@ -332,8 +448,35 @@ def main():
                              "hold, spine side (fast)", "hold, partition side (fast)"], rows,
                             [24, 10, 16, 16, 16, 16])
 
-    # layer shares
+    # every mode and corner
+    rows = [[label] + [check_figure(worst.get((group, side, part))) for side in ("max", "min") for part in ("spine", "partition")]
+            for group, label in GROUPS]
+    lines += list_table("Partition port budgets against flat timing, worst of both modes and both corners (ps)",
+                        ["ports", "setup, spine side", "setup, partition side", "hold, spine side", "hold, partition side"],
+                        rows, [24, 19, 19, 19, 19])
+
+    # station positions
     netlist = Netlist(arguments.top, layout_reader.KIT_LEFS + arguments.lef, arguments.partition)
+    groups = station_rows(netlist, arguments.top, layout_reader.KIT_LEFS + arguments.lef)
+    rows = []
+    for station in sorted(groups, key=lambda name: (int(name.rsplit("_", 1)[1]), name)):
+        registers = groups[station]
+        xs = [register[0] for register in registers]
+        ys = [register[1] for register in registers]
+        distances = sorted(register[2] for register in registers)
+        copies = {register[4] for register in registers}
+        if len(copies) != 1:
+            sys.exit(f"FAIL bus tables: {station} reaches the pins of {len(copies)} partitions")
+        rows.append([f"``{station}``", copy_label(copies.pop()), str(len(registers)),
+                     f"{min(xs):.1f} to {max(xs):.1f}", f"{min(ys):.1f} to {max(ys):.1f}",
+                     f"{distances[len(distances) // 2]:.1f}", f"{distances[-1]:.1f}",
+                     f"{max(register[3] for register in registers):.1f}"])
+    lines += list_table("Station registers in the routed top: position, and distance to the partition pin each one"
+                        " drives or reads (um)",
+                        ["station", "copy", "registers", "x", "y", "median distance", "largest distance",
+                         "largest height off its pin"], rows, [22, 10, 9, 13, 13, 11, 11, 11])
+
+    # layer shares
     rows, last = [], None
     for bus, hop, start, end in HOPS:
         nets = netlist.hop_nets(start, end)
@@ -357,7 +500,10 @@ def main():
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines).rstrip("\n") + "\n")
     print(f"bus tables written to {arguments.out}")
-    return 0
+    for failure in failures:
+        print(f"FAIL budget {failure}")
+    print(f"BUDGET CHECK: {'FAIL' if failures else 'PASS'} ({len(GROUPS)} groups, {len(modes)} modes, {len(corners)} corners)")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

@@ -9,9 +9,9 @@ endif
 PARTITION_LEF := $(BUILD)/rx_module/rx_module.lef
 
 .PHONY: checks checks-selftest scan-shift scan-shift-selftest layout-targets layout-targets-selftest clock-report \
-  flat-timing flat-timing-selftest cell-count cell-count-selftest pin-tables bus-tables
+  flat-timing flat-timing-selftest cell-count cell-count-selftest pin-tables bus-tables bus-tables-selftest
 checks: scan-shift layout-targets clock-report
-checks-selftest: scan-shift-selftest layout-targets-selftest cell-count-selftest
+checks-selftest: scan-shift-selftest layout-targets-selftest cell-count-selftest bus-tables-selftest
 
 scan-shift:
 	@status=0; \
@@ -143,9 +143,23 @@ flat-timing-selftest:
 # Bus plan tables
 # The hop slacks and the partition budgets come from the flat timing reports of every mode and corner,
 # the layer shares from the routed top.
+# The tables fail when either side of a partition budget is negative in any mode or corner. The
+# self-test takes a copy of the reports in which one copy's spine side of the lane budget is made
+# negative at the fast corner of the shift mode, which no table shows, and the check must fail on it.
 bus-tables: flat-timing
 	@python3 scripts/bus_tables.py --reports $(FLAT_BUILD)/reports --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
 	  --top $(BUILD)/d2drx/final.def --lef $(PARTITION_LEF) --out doc/bus_tables.inc
+
+bus-tables-selftest:
+	@rm -rf $(FLAT_BUILD)/budget_selftest && mkdir -p $(FLAT_BUILD)/budget_selftest && \
+	cp $(FLAT_BUILD)/reports/flat_*.tsv $(FLAT_BUILD)/budget_selftest/ && \
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "budget_spine" && $$2 == "lane_inputs, u_module_2" && $$3 == "max" && !done { $$4 = -0.1; done = 1 } { print }' \
+	  $(FLAT_BUILD)/reports/flat_shift_fast.tsv > $(FLAT_BUILD)/budget_selftest/flat_shift_fast.tsv && \
+	if python3 scripts/bus_tables.py --reports $(FLAT_BUILD)/budget_selftest --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
+	    > $(FLAT_BUILD)/budget_selftest/check.txt; then echo "fail: the budget check passed with a negative spine side"; exit 1; \
+	elif grep -q 'lane_inputs: setup on the spine side is -0.1 ps (module 2, shift mode, fast corner)' $(FLAT_BUILD)/budget_selftest/check.txt; then \
+	  echo "pass: the budget check fails on a negative spine side at the shift mode's fast corner"; \
+	else echo "fail: the budget check did not name the negative spine side"; cat $(FLAT_BUILD)/budget_selftest/check.txt; exit 1; fi
 
 # Pin tables
 # Both are written from the final layouts, and either fails on a pin without a shape or off every edge.

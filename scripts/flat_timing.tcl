@@ -304,13 +304,37 @@ foreach note $notes {
   }
 }
 
-# The budgets count from the clock at the copy's reference register, chosen as the partition's
-# constraints choose it (the register nearest the mean arrival, midway between early and late). Its
-# late arrival is taken for a setup launch and a hold capture and its early one otherwise, so the
-# spread on the partition's own clock branch stays on the partition side, as in its sign-off.
+proc finite {value} { expr {[string is double -strict $value] && abs($value) < 1e9} }
+
+# The budgets count from the clock at the copy's reference register. Where the partition has sign-off
+# output, the register is the one that its own sign-off chose for this mode (the register nearest the
+# mean arrival at every corner, named in its effective constraints), so both sides use one reference.
+# Otherwise it is the register nearest the mean in this session. Its late arrival is taken for a setup
+# launch and a hold capture and its early one otherwise, so the spread on the partition's own clock
+# branch stays on the partition side, as in its sign-off.
+set signoff_corner [dict get $spef_names $corner]
+set chosen_reference ""
+set effective $partition_dir/timing/$mode/$signoff_corner/effective.sdc
+if {[file exists $effective]} {
+  set in [open $effective]
+  set text [read $in]
+  close $in
+  set names [lsort -unique [lmap {match name} [regexp -all -inline {set_input_delay [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] { set name }]]
+  if {[llength $names] != 1} { error "expected one reference register in $effective, found [llength $names]" }
+  set chosen_reference [lindex $names 0]
+}
 foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   set instance [lindex [split $name /] 0]
+  if {[regexp {^u_(lane|payload|control)_station_(\d+)\.} $name -> kind index]} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      lappend station_arrivals($index) [expr {($early + $late) / 2.0}]
+      lappend station_arrivals($index,$kind) [expr {($early + $late) / 2.0}]
+    }
+    continue
+  }
   if {$instance ni $partitions} continue
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
@@ -320,12 +344,35 @@ foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -cl
 foreach instance $partitions {
   set times [lmap entry $clock_arrivals($instance) { lindex $entry 1 }]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set ranked [lmap entry $clock_arrivals($instance) { list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry }]
-  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name midway early late
-  set reference($instance) [list $name $early $late $mean [llength $times]]
+  if {$chosen_reference ne ""} {
+    set found [lsearch -inline -exact -index 0 $clock_arrivals($instance) $instance/$chosen_reference]
+    if {$found eq ""} { error "the partition's reference register $chosen_reference has no clock arrival in $instance" }
+    lassign $found name midway early late
+    set how "as the partition's sign-off chose it"
+  } else {
+    set ranked [lmap entry $clock_arrivals($instance) { list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name midway early late
+    set how "nearest the mean in this session"
+  }
+  set reference($instance) [list $name $early $late $mean [llength $times] $how]
 }
 
-proc finite {value} { expr {[string is double -strict $value] && abs($value) < 1e9} }
+# The top's tree up to the copy's clock pin is common to the reference register and to every register
+# of the partition, so the partition's own sign-off, which starts its clock at that pin, never sees its
+# early and late spread. The split charges that spread to the spine side, which the top's own timing
+# of the partition's pins pays as well.
+foreach instance $partitions {
+  set driver {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $instance/clk_core]] -filter "direction == output"] {
+    if {![get_property $pin is_hierarchical]} { lappend driver $pin }
+  }
+  if {[llength $driver] != 1} { error "$instance/clk_core has [llength $driver] drivers" }
+  set early [get_property $driver arrival_min_rise]
+  set late [get_property $driver arrival_max_rise]
+  if {![finite $early] || ![finite $late]} { error "no clock arrival at the driver of $instance/clk_core" }
+  set spread($instance) [expr {$late - $early}]
+}
+
 
 # the largest or smallest (pick) of the pins' rise and fall figures, or "" when none is timed
 proc pin_time {pins property pick} {
@@ -350,6 +397,7 @@ set core_period [get_property [get_clocks clk_core] period]
 foreach {group patterns} $budget_groups {
   foreach instance $partitions {
     lassign $reference($instance) - reference_early reference_late
+    set top_spread $spread($instance)
     foreach pin [partition_pins $instance $patterns] {
       set name [get_full_name $pin]
       set port [string range $name [string length $instance/] end]
@@ -365,23 +413,23 @@ foreach {group patterns} $budget_groups {
       set timed_min [expr {[finite $arrival_min] && [finite $required_min]}]
       if {$direction eq "input"} {
         if {$timed_max} {
-          set launch [expr {$reference_late + $budget($port,max)}]
+          set launch [expr {$reference_late - $top_spread + $budget($port,max)}]
           keep_worst $group,$instance,max,spine [expr {$launch - $arrival_max}] $name
           keep_worst $group,$instance,max,partition [expr {$required_max - $launch}] $name
         }
         if {$timed_min} {
-          set launch [expr {$reference_early + $budget($port,min)}]
+          set launch [expr {$reference_early + $top_spread + $budget($port,min)}]
           keep_worst $group,$instance,min,spine [expr {$arrival_min - $launch}] $name
           keep_worst $group,$instance,min,partition [expr {$launch - $required_min}] $name
         }
       } else {
         if {$timed_max} {
-          set capture [expr {$core_period + $reference_early - $uncertainty(setup) - $budget($port,max)}]
+          set capture [expr {$core_period + $reference_early + $top_spread - $uncertainty(setup) - $budget($port,max)}]
           keep_worst $group,$instance,max,spine [expr {$required_max - $capture}] $name
           keep_worst $group,$instance,max,partition [expr {$capture - $arrival_max}] $name
         }
         if {$timed_min} {
-          set capture [expr {$reference_late + $uncertainty(hold) - $budget($port,min)}]
+          set capture [expr {$reference_late - $top_spread + $uncertainty(hold) - $budget($port,min)}]
           keep_worst $group,$instance,min,spine [expr {$capture - $required_min}] $name
           keep_worst $group,$instance,min,partition [expr {$arrival_min - $capture}] $name
         }
@@ -451,9 +499,23 @@ foreach channel [list stdout $summary] {
     puts $channel $line
   }
   foreach instance $partitions {
-    lassign $reference($instance) name early late mean count
-    puts $channel [format "  budget reference of %s: %s, clock at %.1f to %.1f ps (mean of %d registers %.1f ps)" \
-      $instance $name $early $late $count $mean]
+    lassign $reference($instance) name early late mean count how
+    puts $channel [format "  budget reference of %s: %s (%s), clock at %.1f to %.1f ps (mean of %d registers %.1f ps), top's spread at the clock pin %.1f ps" \
+      $instance $name $how $early $late $count $mean $spread($instance)]
+  }
+  proc average {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+  foreach instance $partitions {
+    regexp {(\d+)$} $instance -> index
+    if {![info exists station_arrivals($index)]} continue
+    lassign $reference($instance) - - - mean
+    set line [format "  clock of %s's stations: mean %.1f ps, %+.1f ps against the partition's registers" $instance \
+      [average $station_arrivals($index)] [expr {[average $station_arrivals($index)] - $mean}]]
+    foreach kind {lane payload control} {
+      if {[info exists station_arrivals($index,$kind)]} {
+        append line [format ", %s %+.1f" $kind [expr {[average $station_arrivals($index,$kind)] - $mean}]]
+      }
+    }
+    puts $channel $line
   }
   puts $channel "FLAT $mode $corner: setup $totals(max) ps ($failing(max) failing), hold $totals(min) ps ($failing(min) failing),\
     $verdict ([format %.0f $seconds] s)"
