@@ -6,6 +6,11 @@ fabric edge (north). Each partition takes its buses on its spine-facing edge, so
 of every copy sit on one edge, in the PHY's lane order. Every bus crosses the same stations for all
 four copies, which keeps the latency of every module the same (13 cycles, as in *Specification*,
 section *Latency*). A station is a plain register beside the partition's pin band or at the die edge.
+The lane, payload and control stations are placed by the flow, each register level with the partition
+pin that it drives or reads and a few um from it, and each partition's clock is balanced against the
+mean of its own stations, so the hop across the pin is short and starts or ends on the partition's own
+clock. The far pair's lanes then cross the spine's length between the PHY boundary register and their
+stations, a full cycle of about 250 um with repeaters.
 Commands, register bus and configuration have none and run from their registers in the middle of the
 spine straight to the partitions' input registers, because each of those hops is shorter than the
 lane and payload hops.
@@ -36,7 +41,8 @@ left open at every partition, since the grades are read on the register bus.
      - flit counter or sequencer register, partition input register
    * - results from the partitions
      - 32 per partition (alignment, repair applied, spare candidate, window end)
-     - partition register, control station beside the pin band, sequencer or register port
+     - partition register, control station beside the pin band (at the module's control pins), sequencer
+       or register port
    * - register bus
      - 12 in and 36 out per partition (``bus_*``)
      - register bridge (``clk_core``), partition input register; back from the partition's
@@ -71,35 +77,37 @@ DEF. Each level's netlist and extracted parasitics come from its own sign-off ou
 partition's are read once for each of the four copies. Each mode and corner is timed in a session of
 its own. Each figure is the worst over the four copies, and the copy is named. The SRAMs have a
 typical-only view, so paths that start at an SRAM are estimates. The figures are those of the release
-1.0 run (run record *Release 1.0: make signoff from a clean checkout with the release bars*), which
-wrote these tables again and found them unchanged.
+1.1 record run (run record *Release 1.1: stations beside their pin bands and budgets that both levels
+keep*).
 
 The budget tables split each partition pin's flat slack into a spine side and a partition side. For
 an input, the spine side is the partition's budget (its input delay) plus the clock at the copy's
 budget reference register, less the flat arrival at the first partition cell on the pin's net, and the
-partition side is the rest of the flat slack. Outputs are the mirror. The reference register is the
-one whose clock arrival is nearest the copy's mean, as the partition's own constraints choose it, so
-the split shows how much of each budget the spine really uses.
+partition side is the rest of the flat slack. Outputs are the mirror. The reference register is the one
+that the partition's own sign-off chose, and the top's early and late spread on its tree up to the
+copy's clock pin counts to the spine side, because the partition's sign-off starts its clock at that pin.
+``make bus-tables`` fails when either side of any budget group is negative in any mode or corner, and
+``make bus-tables-selftest`` shows it failing on a copy of the reports with one negative side.
 
 .. include:: bus_tables.inc
 
-Every bus meets setup and hold flat, in both modes and at both corners. The worst functional setup is
-+44.6 ps, from the control station to the sequencer's start map (module 3's results), which is the
-sequencer's own logic rather than wire, and the fabric output register to the north pins keeps
-+48.1 ps. The lane and payload hops keep 170 ps or more. Hold is tightest inside the sequencer
-(+5.6 ps at the fast corner, a scan hop between two of its registers, not in a table row), inside the
-partitions (+7.2 ps) and at the PHY boundary register (+8.6 ps).
+Every bus meets setup and hold flat, in both modes and at both corners, and both sides of every
+partition budget are positive everywhere. The worst functional setup is +50.6 ps, from the fabric output
+register to the north pins, and the control station to the sequencer keeps +72.4 ps. Hold is tightest
+inside the partitions (+5.9 ps at the fast corner) and at the PHY boundary register (+13.7 ps).
 
-Two budgets are not kept by the spine, although every flat path meets. The lane inputs of the far
-copies arrive at their pins 88.5 ps after the lane budget (module 3 at the slow corner), because the
-lane station's clock is about 40 ps later than the partition's mean, and the hop from the station to
-the far pin band takes two buffers of about 100 ps each. The partition side keeps 218.9 ps there, so the flat slack is
-+130 ps. The payload outputs' hold split is 4.4 ps short on the spine side, where the budget's minimum
-delay of 0 counts no wire at all. The partition side of the configuration inputs reads -3.7 ps at the
-slow corner, because the flat run's reference register differs from the one that the partition's own
-sign-off picks across both corners. A partition rebuilt to use its whole lane budget would miss flat
-timing, so the lane budget must grow to about 450 ps, or the far pair's lane stations must move nearer
-their pins, before the partition is hardened again.
+The station table shows every station register within 8 um of its pin, so the lane station's hop into
+the partition now takes 7.3 mm of wire in all and keeps 492.9 ps of setup. The far pair's 250 um moved
+into the hop from the PHY boundary register to the lane station, which runs mostly on M3, M5 and M7,
+takes about one repeater per bit (3,459 nets for 1,156 bits) and keeps 234.5 ps of setup at the slow
+corner (module 3). Each partition's stations are clocked within 9 ps of its registers' mean.
+
+In release 1.0 the far pair's stations sat in the near pair's half of the die, and the spine overran
+the lane budget by 88.5 ps. The status and register bus outputs went from a spine side of +34.4 ps to
+-24.4 ps in the first trial of the new placement, because the return from module 0 to the register
+bridge grew by 47 ps of wire and the bridge's clock came 32 ps earlier, and their share went from 50%
+to 55%. The sideband input and the PHY pins to the boundary register lost about 20 ps of setup in the
+new placement and keep +56.8 and +214.3 ps. *Constraints* gives each budget's derivation.
 
 Running the check
 -----------------

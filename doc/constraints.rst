@@ -55,58 +55,80 @@ Partition port budgets
 ``rx_module`` sits between registers of the spine. Its lane inputs come from the lane station beside its
 pin band and its payload goes to the payload station beside the same band. Alignment, repair, register
 bus, reset and configuration signals come from the middle of the spine (flit counter, sequencer, register
-bridge and reset distribution), and status goes back there. Every such hop is one core cycle, 888.9 ps
-less 27 ps of uncertainty, so 862 ps are shared between the spine side and the partition side of a pin.
-A budget is the spine's share, written as the input or output delay of the partition.
+bridge and reset distribution), and status goes back to the control station beside the band and to the
+register bridge. Every such hop is one core cycle, 888.9 ps less 27 ps of uncertainty, so 862 ps are
+shared between the spine side and the partition side of a pin. A budget is the spine's share, written as
+the input or output delay of the partition, and counts from the partition's own mean clock arrival.
 
-We estimate the two sides of each hop at the slow corner as follows. A station register's clock-to-output
-with its output inverter is about 60 ps, a port buffer about 20 ps, and a repeated wire on M5 or M7
-about 130 ps per 100 um (the 300 um hops of the plan take about 400 ps). The longest hop from the middle
-of the spine to a partition pin is about 100 um (67 um up to the far pair's mid-height and 35 um across).
+A budget holds when both sides keep it at every copy, in both modes and at both corners. Flat timing of
+both levels measures that (*Spine bus plan*, section *Flat slack*). An input's spine side is the
+partition's budget plus the clock at its reference register, the register that its own sign-off chose,
+less the flat arrival at the pin, and the partition side is the rest of the flat slack. Outputs are the
+mirror. The top's early and late spread on its tree up to the copy's clock pin (about 30 ps at the slow
+corner) counts to the spine side, since the partition's own sign-off starts its clock at that pin.
+``make bus-tables`` fails when either side is negative anywhere.
+
+Release 1.0 kept every flat path but not every budget. Under this split its layouts gave the figures in
+the first columns below, and the budgets were set from them and from a trial top with the new station
+placement. The last column gives the smallest margin of each side in the release 1.1 record run, the worst copy
+over both modes and both corners.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 30 22 30
 
    * - ports
-     - spine side
-     - partition side
-     - budget (share of the period)
+     - release 1.0, worst side (ps)
+     - budget at release 1.1, max / min
+     - release 1.1, smallest margin, spine / partition (ps)
    * - ``lane_data``, ``lane_ready`` in
-     - station register and 30 um of wire, about 150 ps
-     - port buffer to the input register, about 100 ps
-     - 356 ps (40%)
+     - spine -117.0 (module 3, its station in the near half, two buffers to the far pins)
+     - 40% / 0, unchanged
+     - setup 168.5 / 298.3, hold 22.7 / 19.6
    * - ``payload_*`` out
-     - 30 um of wire and the station's setup, about 120 ps
-     - output register and port buffer, about 100 ps
-     - 356 ps (40%)
+     - hold spine -34.3 (module 1, minimum 0), partition 29.5 (fast)
+     - 40% / -52 ps
+     - setup 129.9 / 153.7, hold 21.0 / 4.1
    * - ``align_*``, ``flit_*``, ``repair_*``, ``bus_*`` in, ``rst_n``
-     - register and up to 100 um of wire, about 210 ps
-     - up to a buffer tree over the whole partition (``rst_n``), about 250 ps
-     - 444 ps (50%)
+     - setup spine -13.4 (module 3, ``flit_number``), partition 199.1
+     - 60% / 0 (was 50%)
+     - setup 54.2 / 131.1, hold 29.5 / 18.5
    * - ``cfg_*``
-     - ``clk_reg`` register, its later clock, and up to 100 um of wire, about 400 ps
-     - port buffer to the input register, about 100 ps
-     - 622 ps (70%)
+     - setup spine 328.9, partition 25.2
+     - 60% / 0 (was 70%)
+     - setup 240.4 / 97.0, hold 55.1 / 17.6
    * - status and register bus out
-     - up to 100 um of wire and setup, about 190 ps
-     - output register and port buffer, about 100 ps
-     - 444 ps (50%)
+     - hold spine -4.5 (module 1, minimum 0); setup spine 34.4, and -24.4 in the trial top
+     - 55% / -40 ps (was 50% / 0)
+     - setup 57.7 / 64.8, hold 38.1 / 7.4
    * - ``scan_in``, ``scan_out``, ``scan_en``
-     - as the control signals
-     - as the control signals
-     - 444 ps (50%); ``scan_en`` 89 ps (10%) in layout
+     - shift setup spine -501.7 (module 1)
+     - 50% (func), 75% (shift) / 0 (was 50% in both)
+     - setup 71.8 / 60.4 (func), 752.1 / 548.5 (shift), hold 9.9 / 19.5
 
-Each side keeps at least 140 ps beyond its estimate, so neither level's repair depends on the other's.
-The lane and payload budgets equal the PHY's share at the top (356 ps is 40% of the period). Every
-input is registered at the partition's pins, ``rst_n`` too, so that its tree over the whole partition has
-a cycle of its own. The ``cfg_`` inputs come from ``clk_reg`` registers, whose edges fall on ``clk_core`` rising
-edges but one divider delay later, so they are timed as core-clock inputs and get the larger share
-outside. All minimum delays are 0, below the fast corner's clock-to-output
-of any launching register.
+The lane budget did not change. The far pair's stations sat in the near pair's half of the die, so
+the hop to the far pins took two buffers and about 470 ps. Beside the band the station's clock-to-output,
+its inverter and a few um of wire take about 190 ps, and the 250 um to the far pair moved into the
+boundary register's hop, which has a whole cycle.
 
-The budgets count from the partition's own mean clock arrival. Whether the two sides meet is decided by
-flat timing of both levels on extracted parasitics, not by these numbers. *Spine bus plan*, section
-*Flat slack*, gives the measured split of every budget group. The estimates above hold for every group
-but the lane inputs of the far pair, whose spine side takes about 440 ps at the slow corner, 88.5 ps over
-the budget, because the lane station's clock is late against the partition's mean and the hop needs two
-buffers. The partition side's margin covers it in flat timing.
+The payload's minimum is negative because the station captures after the partition's mean edge: the
+top's clock spread at the partition's clock pin (about 30 ps slow, 20 ps fast), the station's hold time,
+and up to half a clock buffer (18 ps) between the balanced partition and its stations. So the payload
+must hold 52 ps past the edge, which the partition's hold repair provides. Status and register bus
+outputs reach the register bridge in the middle of the spine, whose clock is not balanced to the
+partition, and hold 40 ps.
+
+The commands reach the far pair from the flit counter and sequencer at the south of the spine, about
+200 um away, so their share grew to 60%. The partition registers every such input at its pins, ``rst_n``
+too, so its side needs a port buffer and the input register's setup. The configuration share fell from
+70% to 60% because the partition side was thinnest there, while its ``clk_reg`` registers reach the pins
+with 240 ps to spare. Status outputs got 55% after the register bus return lengthened in the new
+placement.
+
+In the shift mode the top's scan pins keep half of the 5 ns period outside, and the spine's wire and
+``scan_en``'s buffer tree take about 550 ps more before the partition's pins, so a partition share of
+half the period left the spine side 501.7 ps short. At 75% the partition keeps 1,223 ps for its own
+``scan_en`` tree and the first flop of each chain. In the functional mode ``scan_en`` is held low and the
+top gives the scan pins a tenth of the period, so the partition keeps half. Layout leaves ``scan_en``
+free and gives the scan inputs a tenth of the period, so the shift paths get their hold repair at the
+functional clock.

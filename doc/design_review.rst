@@ -380,3 +380,65 @@ the first two.
        the two differ by at most 0.44 ps, and the margin is 1 ps. The test mux's clock input takes the
        port net, so both modes share the balancing delay.
      - ``runs/2026-12-23-eco-correlation.rst``; sign-off's slack check of ``d2drx``
+
+Review of the station placement and partition budgets
+-----------------------------------------------------
+
+Release 1.0 met flat timing, but the spine overran the far pair's lane budget by 88.5 ps, the scan
+budget in the shift mode by 472.9 ps and the payload's hold budget by 4.4 ps, and the flat split of
+the configuration budget showed the partition side 3.7 ps short. The change places every station
+register beside the partition pin that it drives or reads, balances each partition's clock against
+its own stations, charges the top's clock spread at a copy's clock pin to the spine side of the split
+and reads the reference register from the partition's own sign-off, and sets new budgets. It was read
+before the rebuild in the same way, against a trial top with the old partition, whose flat split is
+the "trial" below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 33
+     - The balance stops when the partition is within half a clock buffer of its stations, 18.2 ps at
+       the slow corner for module 3 (trial: 2.2 ps). The payload's hold minimum of -35 ps leaves the spine
+       side +6.8 ps in the trial, and a partition that lands 18 ps early gives -9.2 ps, so a rebuild
+       with no design change could fail the budget check.
+     - serious
+     - The minimums count the whole half buffer: -52 ps on the payload and -40 ps on status and register
+       bus outputs, whose register bridge in the middle of the spine is not balanced to the partition.
+     - release 1.1 run, budget check
+   * - 34
+     - With a minimum of -35 ps the partition side of the payload's hold is -5.4 ps at the fast corner of
+       the trial (u_module_1, ``payload_data[129]``), so the minimum relies on the partition's hold repair.
+     - minor
+     - Accepted. The partition is rebuilt against its new budgets, and its own sign-off and the budget
+       check hold its side.
+     - release 1.1 run, partition sign-off and budget check
+   * - 35
+     - *Constraints* still gave 50% and 70% shares, zero minimums and a rule of 140 ps beyond each
+       estimate, which the 60% shares break (79 ps on the control inputs' partition side, 133 ps on the
+       configuration's spine side), and *Specification* (Clocks) still balanced against the spine.
+     - minor
+     - *Constraints* derives every budget from the measured split, with the margin each side keeps, and
+       *Specification* states the balance against the stations.
+     - *Constraints*, *Partition port budgets*
+   * - 36
+     - The scan constraint said the spine takes up to 480 ps in the shift mode, but it takes 550.3 ps
+       (u_module_0, ``scan_en``, slow).
+     - minor
+     - The comment says about 550 ps and names ``scan_en``. At 75% both sides keep more than 600 ps.
+     - release 1.1 run, budget check
+   * - 37
+     - In the trial the register bus return from module 0 to the bridge lost 58 ps of setup (191.8 to
+       133.6 ps): its wire grew by 47 ps and the bridge's clock came 32 ps earlier. The status budget's
+       spine side went from +34.4 to -24.4 ps and is positive only through the move to 55%. The sideband
+       input (69.8 to 47.6 ps) and the PHY pins to the boundary register (197.9 to 174.9 ps) lost setup
+       too, the latter because lane 0's stations take the lowest rows beside the boundary register.
+     - minor
+     - Recorded in *Spine bus plan*, *Flat slack*: the 55% share absorbs the longer return and earlier
+       bridge clock, and the top's pins keep their own budgets with positive slack.
+     - release 1.1 run, flat timing and the top's sign-off

@@ -125,6 +125,36 @@ register port). Minimum delays are 0 on every port. The views count a BUFx2 driv
 The resets are asynchronous. Each reaches only its synchronizer's first stage, within one core cycle
 of wire, and its assertion reaches ``sb_rx_ready`` and every ``fab_valid`` bit within two core cycles.
 
+The partition ``rx_module`` has budgets of its own, which the spine keeps at every copy, in both modes
+and at both corners (*Spine bus plan*, section *Flat slack*, and ``make bus-tables``, which fails on a
+negative side). A team that places ``rx_module`` elsewhere must keep them too. They count from the
+partition's own mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - input delay, max / min
+     - output delay, max / min
+   * - ``lane_data``, ``lane_ready``
+     - 40% / 0
+     -
+   * - ``payload_*``
+     -
+     - 40% / -35 ps
+   * - ``align_*``, ``flit_*``, ``repair_*``, ``bus_*``, ``rst_n``
+     - 60% / 0
+     -
+   * - ``cfg_*``
+     - 60% / 0
+     -
+   * - status and register bus
+     -
+     - 55% / -25 ps
+   * - ``scan_*``
+     - 50% (func), 75% (shift) / 0
+     - the same
+
 Resets
 ------
 

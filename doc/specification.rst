@@ -289,8 +289,10 @@ Clocks
      - scan shift; ``clk_reg`` follows ``clk_core`` through the test bypass
 
 ``clk_core`` enters at the middle of the north edge and runs down a trunk in the spine. The tree taps
-each partition's clock pin at the middle of its spine edge and balances the partitions' insertion delay,
-taken from their timing views, against the spine's own registers. ``clk_reg`` starts one divider delay
+each partition's clock pin at the middle of its spine edge. Clock buffers in front of that pin bring the
+partition's mean register arrival, its pin's arrival plus the insertion delay of its timing view, to
+within half a buffer (about 18 ps at the slow corner) of the mean of its own stations, because those
+registers launch and capture at its pins. ``clk_reg`` starts one divider delay
 after ``clk_core``, so the paths from ``clk_core`` to ``clk_reg`` need hold margin.
 
 Resets
@@ -351,7 +353,11 @@ one layer alone would fill 84% of its tracks there.
 
 The PHY boundary register lies against the south pins, the fabric merge and its output register against
 the north pins, the stations beside each partition's pin band, and the sequencer, flit counter and
-register bridge in the middle of the spine. The sideband port is fenced at its pins, and the core reset
+register bridge in the middle of the spine. Each station register is placed level with the partition pin
+that it drives or reads, in up to four columns starting 2.3 um off the partition's edge, before the rest
+is placed around it. A copy's 755 station registers fill about two columns of its 130 um band, so the
+lanes keep the PHY's order along the band, and the far pair's long hop is the one from the PHY boundary
+register up to its stations, about 250 um. The sideband port is fenced at its pins, and the core reset
 synchronizer with its pipeline in the middle of the spine, level with the partitions' reset pins.
 
 Power
