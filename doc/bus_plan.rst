@@ -65,8 +65,9 @@ every layer, and M8 and M9 carry power. The die-edge pins alternate between M5 a
 partition's pins are on M4. On ASAP7, M3, M5 and M7 run up the spine and M2, M4 and M6 across it.
 No bus has a layer or rule of its own, so the router chooses. The last table below gives each hop's
 share of wire length by layer in the routed top. The long vertical hops (PHY pins to the boundary
-register, lane station to partition, fabric register to the pins) run about a third on M3 and a
-quarter each on M5 and M7, and the short hops across the spine take M4 and M6 as well.
+register, boundary register to lane station, fabric register to the pins) run about a third on M3 and
+a quarter each on M5 and M7. The hops across a station's pin, a few um each, run on M2, M3 and M4, and
+the other short hops across the spine take M4 and M6 as well.
 
 Flat slack
 ----------

@@ -45,12 +45,14 @@ Cell counts
 The requirements plan about 110,000 cells and eight SRAMs as placed, which the limits share as about
 24,000 cells for each partition and about 14,000 for the spine. ``DESKEW_DEPTH`` was set to 7 at the
 first synthesis to bring the partition nearest its share, and it stays there. The synthesized netlists
-come to 114,475 cells for the whole die, and the layout adds the cells that the plan did not count:
-hold buffers above all (3,681 in each partition, many of them on the SRAMs' inputs), repair and port
+come to 114,041 cells for the whole die, and the layout adds the cells that the plan did not count:
+hold buffers above all (3,769 in each partition, many of them on the SRAMs' inputs), repair and port
 buffers, and the clock trees. The spine grew by about 3,600 synthesized cells with the link-up
-measurement and the sparing rules (*Sideband protocol*, Training). We therefore plan on about 29,500
-placed cells for each partition, 27,400 for the spine and 145,000 for the whole die, with the eight
-SRAMs. The partition's outline does not move, since it was sized from cell area at 52% utilization.
+measurement and the sparing rules (*Sideband protocol*, Training). In release 1.1 the far pair's lanes
+run the spine's length between the PHY boundary register and their stations, which added about 1,200
+repeaters to the spine, while its hold repair fell by about 650 cells, and each partition's hold repair
+grew by about 90 cells with the new hold minimums at its outputs. We therefore plan on about 29,300
+placed cells for each partition, 28,000 for the spine and 145,000 for the whole die, with the eight SRAMs. The partition's outline does not move, since it was sized from cell area at 52% utilization.
 
 The counts come from ``make cell-count`` on the final layouts. A synthesized cell keeps its name
 through the layout, and every stage names the cells it adds, so each placed cell falls in exactly one
@@ -69,49 +71,49 @@ logic function and are left out of the placed count.
      - about 14,000
      - about 110,000
    * - after synthesis
-     - 23,728
-     - 19,563
-     - 114,475
+     - 23,604
+     - 19,625
+     - 114,041
    * - synthesized cells kept in the layout
-     - 23,717
-     - 19,490
-     - 114,358
+     - 23,454
+     - 19,474
+     - 113,290
    * - scan-out buffers
      - 6
-     - 8
-     - 32
+     - 5
+     - 29
    * - port buffers
      - 933
      - 2,285
      - 6,017
    * - design and timing repair
-     - 603
-     - 2,805
-     - 5,217
+     - 770
+     - 4,030
+     - 7,110
    * - clock tree
-     - 534
-     - 349
-     - 2,485
+     - 397
+     - 408
+     - 1,996
    * - hold repair
-     - 3,681
-     - 2,462
-     - 17,186
+     - 3,769
+     - 1,818
+     - 16,894
    * - placed
-     - 29,474
-     - 27,399
-     - 145,295
+     - 29,329
+     - 28,020
+     - 145,336
    * - tap and end cells
      - 1,607
      - 3,152
      - 9,580
    * - placed with taps and SRAMs
-     - 31,083 (2 SRAMs)
-     - 30,555
-     - 154,883 (8 SRAMs)
+     - 30,938 (2 SRAMs)
+     - 31,176
+     - 154,924 (8 SRAMs)
    * - fill and decap
-     - 36,557
-     - 67,732
-     - 213,960
+     - 36,055
+     - 65,942
+     - 210,162
 
 Partition pipeline
 ------------------
