@@ -240,3 +240,23 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 19,625 cells synthesized
      - ``2026-12-23-release-1.1.rst``
+   * - release 1.1, clean checkout (``make signoff``, ``--release``)
+     - rx_module
+     - route, eco, final
+     - +42.5 (sign-off +51.8)
+     - 0
+     - +6.7 (sign-off +5.9)
+     - 0
+     - 0
+     - 23,604 cells synthesized, 53.4%
+     - ``2026-12-23-release-1.1.rst``
+   * - release 1.1, clean checkout (``make signoff``, ``--release``)
+     - d2drx
+     - route, eco, final
+     - +50.8 (sign-off +56.9)
+     - 0
+     - +8.4 (sign-off +6.0)
+     - 0
+     - 0
+     - 19,625 cells synthesized
+     - ``2026-12-23-release-1.1.rst``

@@ -7,12 +7,14 @@ lane grades, trades repair and retrain requests with the far die over a sideband
 54-byte payloads per cycle on an 864-bit fabric stream. The top level `d2drx` is the spine; it places
 four copies of the hardened partition `rx_module`.
 
-![d2drx routed, cells coloured by unit; the flit counter in pink near the sideband pins (run 2026-12-23, link-up with dead lanes, whose layout release 1.0 rebuilt byte for byte)](runs/2026-12-23-top-final.png)
+![d2drx routed, cells coloured by unit: lane stations cyan, payload stations red and control stations purple in columns beside each partition's pin band, the PHY boundary register blue at the south edge (release 1.1 record run, 2026-12-23)](runs/2026-12-23-release-1.1-top.png)
 
-Release 1.0 is commit 42011d4. Its `make signoff` from a clean checkout, with the sign-off command's
-release bars (`SIGNOFF_FLAGS=--release`), gives SIGNOFF PASS for `rx_module` and for `d2drx`, and every
-own check and the hand-off read-back pass (`runs/2026-12-23-release-1.0.rst`). The figures below come
-from that run.
+Release 1.1 is commit f4d9316 (tag `release-1.1`). It places every spine station beside its
+partition's pin band and gives the partition budgets that both levels keep, at every copy, in both modes
+and at both corners. Its `make signoff` gives SIGNOFF PASS for `rx_module` and for `d2drx`, and every
+own check, the budget check and the hand-off read-back pass (`runs/2026-12-23-release-1.1.rst`). The
+figures below come from its record run. Release 1.0 (commit 42011d4) is described in
+`runs/2026-12-23-release-1.0.rst`.
 
 ## Targets and results
 
@@ -21,19 +23,19 @@ estimates.
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
-| core clock | 1.125 GHz (888.9 ps) | rx_module setup +45.4 ps, hold +7.2 ps; d2drx setup +46.5 ps, hold +5.6 ps; both modes, every corner | `runs/signoff.csv` |
+| core clock | 1.125 GHz (888.9 ps) | rx_module setup +51.8 ps, hold +5.9 ps; d2drx setup +56.9 ps, hold +6.0 ps; both modes, every corner | `runs/signoff.csv` |
 | register clock | 562.5 MHz, divided and synchronous | generated in the spine, timed with clk_core | `constraints/d2drx_clocks.sdc` |
 | scan shift | 200 MHz, full scan | every chain shifts at both levels (8 per partition; 40 at the top, 32 of them through the partitions) | `make checks` |
 | throughput | 2,000 flits per 1,000 cycles | 2,000 (bench, `test=workload`) | `runs/signoff.csv` |
 | latency | at most 18 cycles, same for all modules | 13 cycles for every module in every run that checks it, on the RTL and both levels' final netlists | *Specification*, Latency |
-| cells as placed | about 110,000 and 8 SRAMs | 114,475 synthesized, 145,295 placed (whole die, see Cell counts) | `make cell-count` |
+| cells as placed | about 110,000 and 8 SRAMs | 114,041 synthesized, 145,336 placed (whole die, see Cell counts) | `make cell-count` |
 | partition utilization | 52% | 53.4% routed (SRAMs and taps included) | `scripts/check_utilization.py` |
 | channel between partitions | at most 12 um | 9.72 um | `scripts/check_channel.py` |
-| SLVT share | at most 32% of cells | 2.4% (rx_module), 3.1% (whole die) | `scripts/check_slvt_share.py` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29%, top 1.71% from 49 bump sites per rail (estimates) | `runs/excerpts/2026-12-23-release-1.0.txt` |
-| power | none | rx_module 20.7 mW, d2drx 102.4 mW with four partitions (estimates) | `runs/signoff.csv` |
-| port budget for each partition | a budget each | six budget groups, checked against flat timing; the far pair's lane budget is 88.5 ps over on the spine side (see Known weaknesses) | *Spine bus plan*, Flat slack |
-| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +44.6 ps (slow), hold +5.6 ps (fast); shift hold +5.6 ps | `runs/2026-12-23-release-1.0.rst` |
+| SLVT share | at most 32% of cells | 1.9% (rx_module), 2.4% (whole die) | `scripts/check_slvt_share.py` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29%, top 1.69% from 49 bump sites per rail (estimates) | `runs/signoff.csv` |
+| power | none | rx_module 20.4 mW, d2drx 101.6 mW with four partitions (estimates) | `runs/signoff.csv` |
+| port budget for each partition | a budget each | six budget groups, both sides positive at every copy, in both modes and at both corners (worst 4.1 ps, payload hold on the partition side) | `make bus-tables`, *Spine bus plan* |
+| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +50.6 ps (slow), hold +5.9 ps (fast); shift hold +5.9 ps | `runs/2026-12-23-release-1.1.rst` |
 
 ## Cell counts
 
@@ -43,9 +45,9 @@ copies of the partition. `make cell-count` writes the breakdown by layout stage 
 
 | level | planned | synthesized | placed | placed with taps and SRAMs |
 | --- | --- | --- | --- | --- |
-| rx_module, each | about 24,000 | 23,728 | 29,474 | 31,083 |
-| d2drx, spine only | about 14,000 | 19,563 | 27,399 | 30,555 |
-| whole die | about 110,000 and 8 SRAMs | 114,475 | 145,295 | 154,883 (8 SRAMs) |
+| rx_module, each | about 24,000 | 23,604 | 29,329 | 30,938 |
+| d2drx, spine only | about 14,000 | 19,625 | 28,020 | 31,176 |
+| whole die | about 110,000 and 8 SRAMs | 114,041 | 145,336 | 154,924 (8 SRAMs) |
 
 ## RTL freeze and outline
 
@@ -71,14 +73,13 @@ spine width and the channel in `flow/d2drx.tcl`.
 | level | verdict | checks | coverage (lines, branches) | mutants (all, control) |
 | --- | --- | --- | --- | --- |
 | rx_module | SIGNOFF PASS (release) | 29 pass | 99.8%, 97.7% | 27 of 30, 20 of 20 |
-| d2drx | SIGNOFF PASS (release) | 30 pass | 98.7%, 95.5% | 28 of 30, 18 of 20 |
+| d2drx | SIGNOFF PASS (release) | 30 pass | 98.7%, 95.5% | 28 of 30, 19 of 20 |
 
-The figures of both levels were recorded in `runs/signoff.csv` by whole runs on the same layouts, and
-the release run held them to that record. The own checks pass on the release build: scan shift through
-every chain, SLVT share, utilization, channels, clock report, flat timing of both levels and the
-four-state reset check. After the release, commit 559070e adds one bench case, which raises the top's
-control mutants to 19 of 20 in a mutant run of its own; it changes only the testbench. CI (`make ci-all`)
-passed in 15 minutes on commit 25cc067.
+The figures of both levels were recorded in `runs/signoff.csv` by the whole runs of release 1.1's
+record run, and the release run held them to that record. The own checks pass on both builds: scan shift
+through every chain, SLVT share, utilization, channels, clock report, flat timing of both levels, the
+budget check with its self-test and the four-state reset check. CI (`make ci-all`) passed in 17 minutes
+at the end of the previous session, on commit 61facbd.
 
 Hand-off: `make handoff` (part of `make signoff`) writes the GDS, LEF, Liberty, netlists, SPEF,
 standalone constraints and reports of both levels to `build/handoff`, and reads each view back with the
@@ -96,7 +97,11 @@ Found by the tests and by reading:
   taken unchecked; a wrong number fails every lane and the port is measured again. Bench run
   `test=link_faults` covers that case and votes of four against four, three against two and two against
   two. A stuck bit that stays on the lane, a measurement that starts between a train and a late lane,
-  and automatic repair with dead lanes are not covered by a bench run (*Design review*, rows 17 to 27).
+  an early lane 0 that qualifies alone, automatic repair with dead lanes, a latest lane with a bad
+  beat 1 and the entry to aligned on `align_done` alone are not covered by a bench run (*Design review*,
+  rows 17 to 27). Cases for them are written from the specification but not yet built, because the
+  simulator's compile of the bench with them did not finish, and they would exceed the bench's limit of
+  twelve runs as a run of their own.
 - A window end that reaches the sequencer up to 32 cycles after a repair applies is ignored, so a fresh
   candidate from a window that ends just after the switch waits for the next window end.
 - Mutants that survive, each because no legal input reaches the changed logic (argued by reading, not
@@ -121,12 +126,12 @@ Found by the tests and by reading:
   with and without the fault. Run on lane 0 of module 0 after lane 1 of module 3 (`0 7`), the same
   model finds 2,540 differing cases, and the votes of `test=link_faults` catch that fault.
 - The top's drop analysis loads each partition's power at one point, not over its supply pins.
-- The spine does not keep the lane budget of the far pair. Their lane inputs reach the partition pins
-  88.5 ps after the partition's 355.6 ps budget at the slow corner, because the lane station's clock is
-  late against the partition's mean and the hop takes two buffers. Flat timing meets (+130 ps on that
-  hop), since the partition side keeps 218.9 ps, but a partition rebuilt to use its whole budget would
-  not. The lane budget must grow to about 450 ps, or the far pair's stations move nearer their pins,
-  before the partition is hardened again (*Spine bus plan*, section *Flat slack*).
+- The thinnest budget side is the payload's hold on the partition side, 4.1 ps at the fast corner
+  (module 2), and the status outputs' at 7.4 ps. Both rest on the partition's hold repair, which pads
+  to its own margin against the -52 and -40 ps minimums.
+- The header comments of the RTL modules `control_station` and `d2drx` still say that the control station
+  sits beside the sequencer, while the flow now places it beside the partition's pins. The RTL is frozen,
+  so they were left unchanged.
 - The kit has no layout of its SRAMs, so their cells in the hand-off GDS are empty placeholders, and
   chip assembly must merge the memories' own layout in.
 
@@ -155,11 +160,11 @@ sign-off of both levels, and ends with a line `N passed, N failed`. It took 15 m
 | `make checks` | scan shift through every chain, SLVT share, utilization, channels, clock report |
 | `make cell-count` | cells of both levels after synthesis and by layout stage, with the whole die |
 | `make flat-timing` | both routed levels timed together on their sign-off netlists and parasitics |
-| `make bus-tables` | the bus plan's slack, budget and layer tables from flat timing and the routed top |
+| `make bus-tables` | the bus plan's slack, budget, station and layer tables from flat timing and the routed top; fails when either side of a partition budget is negative in any mode or corner |
 | `make pin-tables` | the pin tables of both levels from the final layouts |
 | `make picture LEVEL=rx_module STAGE=place` | a layout picture with cells coloured by unit |
 
-`build/` holds every result and is never committed. On 8 cores both levels build in about 7 minutes, and the whole `make signoff` took 118 minutes in the release run (sign-off of the partition 30, of the top 57, own checks 21, hand-off 10).
+`build/` holds every result and is never committed. On 8 cores both levels build in about 7 minutes, and the whole `make signoff` took 118 minutes in the release 1.1 run (sign-off of the partition 31, of the top 59, own checks 20, hand-off 10).
 
 ## Documents
 
