@@ -100,9 +100,10 @@ Found by the tests and by reading:
   an early lane 0 that qualifies alone, automatic repair with dead lanes, a latest lane with a bad
   beat 1 and the entry to aligned on `align_done` alone are not covered by a bench run (*Design review*,
   rows 17 to 27). Cases for them are written from the specification but are not in the bench yet. In
-  a first run of them, two disagree with the specification: a module spared at its second alignment also
-  sets its bit in `IRQ_STATUS` [11:8], which *Sideband protocol* (Training) gives only to a module that
-  gives up, and one case expects a failing grade on lanes that the specification grades good again.
+  a first run of them, two cases fail. In one the RTL differs from the specification: a module spared at
+  its second alignment also sets its bit in `IRQ_STATUS` [11:8], which *Sideband protocol* (Training)
+  gives only to a module that gives up. The other case is wrong itself: it expects a failing grade on
+  lanes that the specification grades good again once they are clean in service.
 - A window end that reaches the sequencer up to 32 cycles after a repair applies is ignored, so a fresh
   candidate from a window that ends just after the switch waits for the next window end.
 - Mutants that survive, each because no legal input reaches the changed logic (argued by reading, not
