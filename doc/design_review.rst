@@ -442,3 +442,53 @@ the "trial" below.
      - Recorded in *Spine bus plan*, *Flat slack*: the 55% share absorbs the longer return and earlier
        bridge clock, and the top's pins keep their own budgets with positive slack.
      - release 1.1 run, flat timing and the top's sign-off
+
+Review of the interrupt at failed alignments
+--------------------------------------------
+
+The first run of the link-up cases found module 2, spared at its second alignment, with its
+``IRQ_STATUS`` [11:8] bit set next to its started bit. *Sideband protocol* (Training) gave the bit to a
+module that gives up, while the sequencer set it at every failed alignment that was retrained. The
+change sets the bit only when a module leaves running and at each fourth failed alignment in a row. It
+was read against the requirements and the specification before the RTL was written, with the findings
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 38
+     - Module 2 with dead lane 9 fails its first alignment, is retrained, fails again on lane 9 alone and
+       is spared. It runs, and ``IRQ_STATUS`` shows both "started" and "failed training" for it. The same
+       happens to a module that misses one marker and passes its second alignment. The old bit also rose
+       when lock dropped, a retrain command came or a start timed out while an alignment was outstanding.
+     - minor
+     - The bit is set when a module leaves running and at each fourth failed alignment in a row, and
+       *Sideband protocol* (Training) lists everything that does not set it.
+     - not yet covered by a run
+   * - 39
+     - A start applies in the cycle in which a far ``TRAIN_REQ``, a lost lock or a retrain command stops
+       module 1. The partition has taken the start map and delivers, and "started" is set, but the
+       module was still starting in the sequencer, so "left running" never came.
+     - minor
+     - A start that applies in the cycle of a stop counts as running.
+     - not yet covered by a run
+   * - 40
+     - The proposal's reason that ``REPAIR_STATUS`` result 6 reports every spare holds for one start
+       only: three modules spared at one link-up leave the last start in ``REPAIR_STATUS``.
+     - minor
+     - *Sideband protocol* (Training) points software to each module's ``MAP`` and ``STATUS`` registers.
+     - *Sideband protocol* (Training)
+   * - 41
+     - A module with dead lane 9 whose spared start is cut off by a lost lock in every round counts 1, 0,
+       1, 0 and never reaches a fourth failure, so with the change it sets no bit. A port on which no
+       lane 0 or 1 ever qualifies never completes an alignment and was already silent.
+     - minor
+     - Not changed. *Sideband protocol* (Training) states that such a module shows only in
+       ``LINK_STATUS``, and that software needs a timeout of its own for link-up.
+     - *Sideband protocol* (Training)

@@ -315,7 +315,8 @@ Byte addresses. Registers marked *reg* are in the register domain and are reset 
      - RW1C
      - reg
      - [3:0] window end of module m, [7:4] module m started, [11:8] module m left running or failed
-       training, [15:12] repair applied on module m, [19:16] repair refused or dropped on module m
+       four alignments in a row, [15:12] repair applied on module m, [19:16] repair refused or dropped on
+       module m
    * - 0x000C
      - ``IRQ_ENABLE``
      - RW

@@ -258,13 +258,24 @@ Any other failed alignment counts as a failure, and the module is retrained agai
 a clean or spared alignment, a retrain command, a core reset and at every fourth failure, whether the
 module gives up there or the port is measured again. At the fourth
 failure in a row, a module gives up if another module is starting or running: it goes down, shows its
-bit in ``LINK_STATUS`` [12:9] and ``IRQ_STATUS`` [11:8] (left running or failed training), and keeps the
+bit in ``LINK_STATUS`` [12:9] and ``IRQ_STATUS`` [11:8] (left running or failed four alignments), and keeps the
 failed lanes in ``align_fail`` and its ``STATUS`` register, which hold them until the next alignment
 result. It stays down, and requests no training, until a retrain command names it, link enable is cleared,
 a core reset, or no module is starting or running any more, after which it trains with the rest of the
 port. A far ``TRAIN_REQ`` for it is answered with ``TRAIN_ACK`` and leaves it down. At a fourth failure
 while no other module is starting or running, the module retrains and the port is measured again.
 When no module is aligned, starting or running, the next alignment is a port measurement.
+
+A module's ``IRQ_STATUS`` [11:8] bit is set in two cases only: when the module leaves running, and at
+each fourth failed alignment in a row, whether the module gives up there or the port is measured again.
+A start that applies in the same cycle as a stop counts as running, so that module sets the bit too.
+Nothing else sets it: a first to third failure, a clean or spared alignment, a lost lock or a retrain
+command before the module runs, a far ``TRAIN_REQ`` for a module that is not running, and a core reset.
+A module that comes up spared therefore shows only its started bit [7:4], and software finds the spared
+lanes in the module's ``MAP`` and ``STATUS`` registers. A module that stays in training or starting
+without reaching a fourth failure in a row, for example because its start is cut off by a lost lock in
+every round, or because no lane 0 or 1 ever qualifies, sets no bit and shows only in ``LINK_STATUS``,
+so software needs a timeout of its own for link-up.
 
 So a module comes up with up to two lanes that fail alignment at link-up, spares or data lanes, and gives
 up with three or more, while the other modules come up and run. The port comes up when one module can

@@ -624,8 +624,9 @@ module sparing_sequencer #(
                 given_up_next[m] = 1'b0;
             end
 
-            stopped[m] = ((state[m] == RUN) & (state_next[m] != RUN)) | fourth_failure[m]
-                         | ((state[m] == ALIGN) & (state_next[m] == TRAIN) & stop[m] & align_wait[m]);
+            // A start that applies in the cycle of a stop counts as running, since the partition has
+            // already taken the start map.
+            stopped[m] = (((state[m] == RUN) | started[m]) & (state_next[m] != RUN)) | fourth_failure[m];
         end
     end
 
