@@ -1,4 +1,4 @@
-// Control station: one module's alignment and repair outputs, registered beside the sequencer
+// Control station: one module's alignment and repair outputs, registered beside the module's pins
 
 module control_station (
   input  logic        clk_core,

@@ -1,7 +1,7 @@
 // Top level of one die-to-die receive port: the spine and its four receive modules.
 // Lane words pass the PHY boundary register and a lane station into each module, and decoded payloads
 // pass a payload station into the fabric merge. The modules' alignment and repair outputs pass a control
-// station beside the sequencer, while commands, register bus and configuration reach the module pins
+// station beside the module's pins, while commands, register bus and configuration reach the module pins
 // straight from their registers. Every module has the same stations on every bus, so all four deliver
 // on the same cycle.
 
