@@ -172,10 +172,14 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
        of module 2" and "stray marker word" (on lane 0 of module 0, three cycles before the measured
        marker). The last case first failed: every module failed four alignments before the port was
        measured again, because the observation had opened in the middle of a train. An observation now
-       opens only on a marker after ``DESKEW_DEPTH`` quiet cycles, and all three cases pass. A measurement
-       that starts between the train and a late lane is not covered by a run, because the bench does not
-       place the start of the measurement against the trains. An early lane 0 that qualifies alone is not
-       covered by a run either.
+       opens only on a marker after ``DESKEW_DEPTH`` quiet cycles, and all three cases pass. Bench runs
+       ``test=skew +phase=0`` and ``+phase=1`` place the start of the measurement against the trains, by
+       holding the far die's training answer, in cases "late lane, start inside the train", "late lane,
+       start after the train", "late lane, start after its marker" (lane 12 of module 3 twelve cycles
+       late), "early lane, start between it and the train" and "early lane, start inside the train" (lane 5
+       of module 1 ``DESKEW_DEPTH`` cycles early). Cases "early lane 0 of module 3" and "early lane 0 of
+       module 0" show that an early lane 0 no longer qualifies alone: it lies outside the best span, the
+       other seven number lanes give the number, and the lane is spared.
    * - 18
      - Lane 9 of module 2 stuck at zero gives the PHY nothing to lock to, and ``phy_rx_ready[2]`` means word
        lock on every lane of the module, so it stays low. Module 2 never sends ``TRAIN_REQ``, and the
@@ -202,9 +206,11 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
      - As proposed: an all-zero checked beat counts two errors in the spare monitor, and the classifier
        grades the lanes that failed the alignment failing when the start applies.
      - bench run ``test=link_faults`` covers both parts of the fix. Dead spares read as skipped and failing
-       in case "spare lanes", and a spared data lane reads as failing in case "lane 9 of module 2". Automatic
-       repair with dead lanes is not covered by a run, because part auto_repair of ``test=ranking`` starts
-       with every lane alive.
+       in case "spare lanes", and a spared data lane reads as failing in case "lane 9 of module 2". Bench run
+       ``test=link_faults``, case "automatic repair with dead lanes", starts modules with (9, 16), (9, 12)
+       and a dead spare 17 under automatic repair: each repairable failure costs one exchange, one
+       interrupt and one record, a failure with no good skipped lane sends no request, and no dead lane
+       returns to service.
    * - 20
      - The give-up rule cannot be built or checked from the text. Module 2 gives up with lanes 3, 9 and 12
        failed, and the far die then sends ``TRAIN_REQ`` for it. *Sideband protocol* (Exchanges) answers
@@ -287,9 +293,12 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
        beat 1 of lane 0 of module 0 is another multiple of 16 and the other lanes 0 and 1 are no multiple
        of 16, so every module fails four alignments and the port is measured again), case "module 1 alone
        with a wrong number" (the same on lane 0 of module 1, the only module with lock), and cases "four
-       against four", "three against two" and "two against two" (the pair with the lower lane wins). The
-       far-die model changes beat 1 of that one marker, so a stuck bit that stays on the lane is not
-       covered by a run.
+       against four", "three against two" and "two against two" (the pair with the lower lane wins). Cases "stuck bit 8 on lane 0
+       of module 0 with lanes 1 alive" (outvoted by the lanes 1), "stuck bit 8 on lane 0 of module 0 with
+       lane 1 of module 0 alone beside it" (the two disagree, and observations are dropped until a marker
+       with bit 8 set) and "stuck bit 8 on the only number lane" (taken unchecked, four failures, the port
+       measured again) hold the bit at one for the whole run. The last case first failed on the rule of
+       row 42.
    * - 26
      - A module that gave up reads as down (0) in ``LINK_STATUS``, the same as a module in the quiet time.
        The stop is "logged as a module event", but no log holds module events (the event log holds
@@ -302,7 +311,12 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
        aligned on ``align_done``.
      - bench run ``test=link_faults`` reads ``LINK_STATUS`` [12:9], ``IRQ_STATUS`` [11:8] and
        ``REPAIR_STATUS`` result 6 after each case, and bench run ``test=retrain`` reads result 6 for lane 5 of
-       module 1. The entry to aligned on ``align_done`` is not checked on its own.
+       module 1. Every link-up case requires ``IRQ_STATUS`` [11:8] clear on the modules that came up (row 38).
+       Bench runs ``test=skew +phase=0`` and ``+phase=1``, case "aligned before the start", read ``STATUS``
+       down before the measurement and aligned while the far die holds the start answer, for a clean
+       module and for one with a failed lane. The few cycles between ``align_point`` and ``align_done``
+       cannot be seen through register reads, so no run tells entry on ``align_done`` from entry on
+       ``align_point`` (listed in the README).
    * - 27
      - Three rules a testbench needs are wrong or open. A lane that shows no marker in the window is said
        to fail, but when the measurement starts during a train, a lane whose marker came just before the
@@ -315,9 +329,10 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
      - As proposed, except that no ignore time remains: a dropped observation opens again on the next
        marker.
      - bench run ``test=link_faults`` checks the 13-cycle latency after every case, counted from the latest
-       lane in the measured span. A measurement that starts mid-train is not covered by a run, because an
-       observation now opens only at the head of a train and the bench does not place the start. A latest
-       lane with a bad beat 1 is not covered by a run either.
+       lane in the measured span. The cases of row 17 start the measurement inside a train. Bench runs
+       ``test=skew +phase=0`` and ``+phase=1``, case "bad beat 1 on the latest lane", make the latest lane of
+       the span fail its beat 1 check: it is spared, and the flits take 13 cycles from the latest arrival
+       that the measurement used (15 from the latest lane in service).
 
 Findings of the closure reading
 -------------------------------
@@ -470,14 +485,20 @@ below.
      - minor
      - The bit is set when a module leaves running and at each fourth failed alignment in a row, and
        *Sideband protocol* (Training) lists everything that does not set it.
-     - not yet covered by a run
+     - bench run ``test=link_faults``: every link-up case requires the bit clear on each module that comes
+       up, spared ones too, and case "stuck bit 8 on the only number lane" reads it set on every module
+       after four failures with no module running; bench runs ``test=skew +phase=0`` and ``+phase=1`` read
+       only the started bits after each measurement case
    * - 39
      - A start applies in the cycle in which a far ``TRAIN_REQ``, a lost lock or a retrain command stops
        module 1. The partition has taken the start map and delivers, and "started" is set, but the
        module was still starting in the sequencer, so "left running" never came.
      - minor
      - A start that applies in the cycle of a stop counts as running.
-     - not yet covered by a run
+     - bench run ``test=link_faults``, case "start in the cycle of a stop" (module 1; a lost lock at every
+       offset from -8 to +6 cycles around the start, a far ``TRAIN_REQ`` and a retrain command at both
+       register clock phases found by bisection): the first offset at which the started bit is set sets
+       "left running" too
    * - 40
      - The proposal's reason that ``REPAIR_STATUS`` result 6 reports every spare holds for one start
        only: three modules spared at one link-up leave the last start in ``REPAIR_STATUS``.
@@ -492,3 +513,50 @@ below.
      - Not changed. *Sideband protocol* (Training) states that such a module shows only in
        ``LINK_STATUS``, and that software needs a timeout of its own for link-up.
      - *Sideband protocol* (Training)
+
+Review of the rules that the link-up cases found open
+-----------------------------------------------------
+
+The case "stuck bit 8 on the only number lane" found the specification silent on whether lanes are
+compared with a failure from before a restart of the count, and a reading of the rules against the
+RTL, with a small testbench of the sequencer alone, found the rest below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 42
+     - Lane 1 of module 0 and lanes 0 and 1 of modules 1 to 3 are dead, and bit 8 of lane 0 of module 0 is
+       stuck at one. The lone number lane's wrong number fails every other lane four times, and the port
+       is measured again. The next alignment fails only on the dead lanes, which the one before failed
+       too, so the text spares them at once (five training requests), while the sequencer compares
+       only within one count and retrains once more (six). A spared start that is cut off does the same.
+     - minor
+     - The sequencer is kept: a lane that missed one marker keeps its second chance after any restart of
+       the count, at the cost of one more round. *Sideband protocol* (Training) states that lanes are
+       compared within one count only.
+     - bench run ``test=link_faults``, case "stuck bit 8 on the only number lane" (six requests, the dead
+       lanes the last mask)
+   * - 43
+     - Module 0 runs, module 1 aligns alone, and a far ``TRAIN_REQ`` stops module 0 while module 1's
+       result is outstanding. The port drops its phase, module 1 passes and runs, and module 0 then
+       trains for ever: a measurement waits for every module with lock to align, which the running
+       module never does, and a lone alignment needs the phase. The same happens when one module fails
+       its fourth alignment in the cycle in which another passes.
+     - serious
+     - The phase is dropped only once no alignment is issued or waits for its result, and an alignment
+       that passes in the meantime keeps it. *Sideband protocol* (Training) states when the port
+       aligned bit clears.
+     - COVER43
+   * - 44
+     - A far ``TRAIN_REQ`` or a lost lock in the cycle of a module's fourth failure, with another module
+       running, sends the module to training instead of down, while it is marked as given up. It aligns
+       alone four more times and gives up again with a second interrupt.
+     - minor
+     - Not changed: the module still ends given up, one round later. Listed in the README.
+     - not covered by a run

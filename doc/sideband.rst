@@ -227,8 +227,8 @@ marker reaches the partition pins together with its ``flit_sync``, and that ``fl
 at zero. Lanes that were not measured, dead lanes among them, do not hold the port back. They fail the
 alignment or pass it on their own, and a module without lock is aligned alone later.
 
-A module that trains while another is aligned, starting or running is aligned alone to the running
-phase. After its training exchange, the flit counter skips the next flit whose number is a multiple of
+While the port keeps its measured phase (see below), a module that trains is aligned alone to the
+port's phase. After its training exchange, the flit counter skips the next flit whose number is a multiple of
 16 and sends ``align_point`` with the one after it, so at least 16 flits pass, which covers the far
 die's switch to training flits and the lane path. The partition checks beat 1 of the marker against the
 flit number, so a lane that picked a marker from the wrong flit fails.
@@ -242,8 +242,8 @@ same map on both dies after every training, whatever happened before.
 An alignment whose failed lanes the agreed map already skips counts as clean, so a module started
 with a spared lane needs no extra round at a later training. After ``align_done`` with other failed lanes,
 the module is retrained with a ``TRAIN_REQ`` whose mask is the failed lanes, so a lane that merely missed
-one marker gets a second chance without using a spare. When the next alignment fails only on lanes that
-also failed the one before, and on at most two, those lanes are spared: the module is started as after a
+one marker gets a second chance without using a spare. When an alignment fails only on lanes that
+also failed the last counted failure, and on at most two, those lanes are spared: the module is started as after a
 clean alignment, but the start map skips them. Two failed lanes make the map ``(skip0, skip1)`` of those
 two. One failed lane is paired with the agreed map's lower skip, which is a spare unless an earlier repair
 placed a data lane there. For example, with the agreed map (16, 17) a dead lane 9 gives (9, 16), so spare
@@ -256,7 +256,10 @@ returns them to service.
 
 Any other failed alignment counts as a failure, and the module is retrained again. The count restarts at
 a clean or spared alignment, a retrain command, a core reset and at every fourth failure, whether the
-module gives up there or the port is measured again. At the fourth
+module gives up there or the port is measured again. Lanes are compared within one count only, so the
+first failed alignment after a restart is retrained with its failed lanes as mask, even when the
+alignment before it failed on the same lanes. For example, a module whose spared start is cut off fails
+again on the same lane, is retrained once more and is spared at the alignment after that. At the fourth
 failure in a row, a module gives up if another module is starting or running: it goes down, shows its
 bit in ``LINK_STATUS`` [12:9] and ``IRQ_STATUS`` [11:8] (left running or failed four alignments), and keeps the
 failed lanes in ``align_fail`` and its ``STATUS`` register, which hold them until the next alignment
@@ -264,7 +267,16 @@ result. It stays down, and requests no training, until a retrain command names i
 a core reset, or no module is starting or running any more, after which it trains with the rest of the
 port. A far ``TRAIN_REQ`` for it is answered with ``TRAIN_ACK`` and leaves it down. At a fourth failure
 while no other module is starting or running, the module retrains and the port is measured again.
-When no module is aligned, starting or running, the next alignment is a port measurement.
+
+A measurement sets ``LINK_STATUS`` [8] (port aligned), and while it is set every alignment is a lone one
+to the port's phase. The bit is cleared by a core reset, and otherwise only when no module is starting
+or running (state 2 or 3) and no alignment is issued or waits for its result, after the last module
+that was starting or running stopped, or after a module failed its fourth alignment in a row while no
+other module was starting or running. A module that passes an alignment before that starts, and the
+phase is kept, since a pass shows that the phase and number are right (a wrong number fails every
+lane's beat 1 check). Once the bit is clear, the next alignment is a port measurement. If the phase
+were dropped under a module that then starts, a later training could be neither measured, since the
+running module never aligns with it, nor aligned alone.
 
 A module's ``IRQ_STATUS`` [11:8] bit is set in two cases only: when the module leaves running, and at
 each fourth failed alignment in a row, whether the module gives up there or the port is measured again.
@@ -323,9 +335,9 @@ stays down, but running modules are not stopped, so traffic continues. A repair 
 was waiting is withdrawn by the register port.
 
 A reset of the far die alone looks to us like lost requests and answers: our outstanding requests time
-out and their modules retrain, and its ``TRAIN_REQ`` messages take the modules down. Once no module is
-aligned or running, the next alignment measures the port again, which picks up the far die's new flit
-numbers.
+out and their modules retrain, and its ``TRAIN_REQ`` messages take the modules down. Once the port
+aligned bit is clear (see Training), the next alignment measures the port again, which picks up the far
+die's new flit numbers.
 
 Partition timing that the protocol relies on
 --------------------------------------------

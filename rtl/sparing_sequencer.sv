@@ -736,6 +736,8 @@ module sparing_sequencer #(
     // port alignment: once every module with lock has completed its training exchange
     logic       active_before;
     logic       lone_failure;
+    logic       drop_pending;
+    logic       settled;
     logic       measure_ready;
     logic [3:0] aligning;
     logic [3:0] waiting;
@@ -756,13 +758,21 @@ module sparing_sequencer #(
             if (fourth_failure[m] & ((active & ~(4'b0001 << m)) == 4'd0)) begin
                 lone_failure = 1'b1;
             end
-            align_request[m] = (state[m] == ALIGN) & !busy[m] & !align_wait[m] & (port_aligned | measure);
+            align_request[m] = (state[m] == ALIGN) & !busy[m] & !align_wait[m]
+                               & ((port_aligned & !drop_pending) | measure);
         end
     end
+
+    // The phase is dropped only once no alignment is issued or waits for its result. An alignment that
+    // passes in the meantime proves the phase and number, and its module starts, so the phase is kept:
+    // dropped under a running module, it would hold every later training off both the measurement and
+    // a lone alignment.
+    assign settled = !any_active & (align_wait == 4'd0) & (align_issued == 4'd0);
 
     always_ff @(posedge clk_core) begin
         if (!rst_n) begin
             port_aligned <= 1'b0;
+            drop_pending <= 1'b0;
             active_before <= 1'b0;
             measure <= 1'b0;
         end else begin
@@ -770,8 +780,16 @@ module sparing_sequencer #(
             measure <= measure_ready & !measured;
             if (measured) begin
                 port_aligned <= 1'b1;
-            end else if (lone_failure | (active_before & !any_active)) begin
-                port_aligned <= 1'b0;
+                drop_pending <= 1'b0;
+            end else if (drop_pending | lone_failure | (active_before & !any_active)) begin
+                if (any_active) begin
+                    drop_pending <= 1'b0;
+                end else if (settled) begin
+                    port_aligned <= 1'b0;
+                    drop_pending <= 1'b0;
+                end else begin
+                    drop_pending <= 1'b1;
+                end
             end
         end
     end
