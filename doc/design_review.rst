@@ -298,7 +298,7 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
        lane 1 of module 0 alone beside it" (the two disagree, and observations are dropped until a marker
        with bit 8 set) and "stuck bit 8 on the only number lane" (taken unchecked, four failures, the port
        measured again) hold the bit at one for the whole run. The last case first failed on the rule of
-       row 42.
+       row 42 and now expects six training requests, the dead lanes the last mask.
    * - 26
      - A module that gave up reads as down (0) in ``LINK_STATUS``, the same as a module in the quiet time.
        The stop is "logged as a module event", but no log holds module events (the event log holds
@@ -316,7 +316,9 @@ window, the sparing of lanes at the start, the give-up rule and the automatic re
        down before the measurement and aligned while the far die holds the start answer, for a clean
        module and for one with a failed lane. The few cycles between ``align_point`` and ``align_done``
        cannot be seen through register reads, so no run tells entry on ``align_done`` from entry on
-       ``align_point`` (listed in the README).
+       ``align_point`` (listed in the README). Case "fourth failure in the cycle of a pass" of
+       ``test=link_faults`` reads ``LINK_STATUS`` [9], ``IRQ_STATUS`` [8] and ``STATUS`` down with the failed
+       lanes for a module that gives up after aligning alone.
    * - 27
      - Three rules a testbench needs are wrong or open. A lane that shows no marker in the window is said
        to fail, but when the measurement starts during a train, a lane whose marker came just before the
@@ -552,7 +554,11 @@ RTL, with a small testbench of the sequencer alone, found the rest below.
      - The phase is dropped only once no alignment is issued or waits for its result, and an alignment
        that passes in the meantime keeps it. *Sideband protocol* (Training) states when the port
        aligned bit clears.
-     - COVER43
+     - bench run ``test=link_faults``, cases "stop during a lone alignment" (a far ``TRAIN_REQ`` stops
+       module 0 at ten offsets around module 1's lone alignment: inside a passing one the phase is kept and
+       module 0 realigns alone, after a failing one the port is measured again, and module 0 runs again
+       every time) and "fourth failure in the cycle of a pass" (the phase is kept, and module 0 realigns
+       alone and gives up). Both cases fail on the sequencer before the change (OLDSEQ).
    * - 44
      - A far ``TRAIN_REQ`` or a lost lock in the cycle of a module's fourth failure, with another module
        running, sends the module to training instead of down, while it is marked as given up. It aligns
@@ -560,3 +566,12 @@ RTL, with a small testbench of the sequencer alone, found the rest below.
      - minor
      - Not changed: the module still ends given up, one round later. Listed in the README.
      - not covered by a run
+   * - 45
+     - Reading of the fix of row 43: the last running module stops in the cycle in which the flit counter
+       issues a lone alignment to another module at a 16-flit boundary. The issue shows in
+       ``align_issued`` only a cycle later, so the drop was decided at once, the alignment passed, its
+       module ran with the port aligned bit clear, and the next training waited for ever, as in row 43.
+     - serious
+     - The phase is dropped only from a pending drop, a cycle after its event at the earliest, and no new
+       lone alignment is issued while the drop is pending.
+     - COVER45

@@ -256,7 +256,7 @@ returns them to service.
 
 Any other failed alignment counts as a failure, and the module is retrained again. The count restarts at
 a clean or spared alignment, a retrain command, a core reset and at every fourth failure, whether the
-module gives up there or the port is measured again. Lanes are compared within one count only, so the
+module gives up there or retrains. Lanes are compared within one count only, so the
 first failed alignment after a restart is retrained with its failed lanes as mask, even when the
 alignment before it failed on the same lanes. For example, a module whose spared start is cut off fails
 again on the same lane, is retrained once more and is spared at the alignment after that. At the fourth
@@ -266,20 +266,23 @@ failed lanes in ``align_fail`` and its ``STATUS`` register, which hold them unti
 result. It stays down, and requests no training, until a retrain command names it, link enable is cleared,
 a core reset, or no module is starting or running any more, after which it trains with the rest of the
 port. A far ``TRAIN_REQ`` for it is answered with ``TRAIN_ACK`` and leaves it down. At a fourth failure
-while no other module is starting or running, the module retrains and the port is measured again.
+while no other module is starting or running, the module retrains and the port is measured again,
+unless another module passes its alignment first (see below).
 
 A measurement sets ``LINK_STATUS`` [8] (port aligned), and while it is set every alignment is a lone one
 to the port's phase. The bit is cleared by a core reset, and otherwise only when no module is starting
 or running (state 2 or 3) and no alignment is issued or waits for its result, after the last module
 that was starting or running stopped, or after a module failed its fourth alignment in a row while no
-other module was starting or running. A module that passes an alignment before that starts, and the
-phase is kept, since a pass shows that the phase and number are right (a wrong number fails every
-lane's beat 1 check). Once the bit is clear, the next alignment is a port measurement. If the phase
+other module was starting or running. From either event until the bit clears, no new lone alignment is
+issued, so a module that completes its training exchange then waits, for about one alignment at most.
+If a module passes an alignment in the meantime, it starts and the phase is kept, since a pass shows
+that the phase and number are right (a wrong number fails every lane's beat 1 check). Once the bit is
+clear, the next alignment is a port measurement. If the phase
 were dropped under a module that then starts, a later training could be neither measured, since the
 running module never aligns with it, nor aligned alone.
 
 A module's ``IRQ_STATUS`` [11:8] bit is set in two cases only: when the module leaves running, and at
-each fourth failed alignment in a row, whether the module gives up there or the port is measured again.
+each fourth failed alignment in a row, whether the module gives up there or retrains.
 A start that applies in the same cycle as a stop counts as running, so that module sets the bit too.
 Nothing else sets it: a first to third failure, a clean or spared alignment, a lost lock or a retrain
 command before the module runs, a far ``TRAIN_REQ`` for a module that is not running, and a core reset.

@@ -214,7 +214,11 @@ largest figure are both 13. The check is made at these points:
      - sustained traffic at full rate on every module (2,000 flits per 1,000 cycles)
    * - ``test=skew +phase=0``, ``+phase=1``
      - lane skews of 0 to 6 cycles, different for each lane and module, at both flit phases, and again
-       after a repair on the module with the latest lane
+       after a repair on the module with the latest lane; then after each measurement case at the same
+       phase: the measurement started inside a train, after it and after a late lane's marker, a lane
+       ``DESKEW_DEPTH`` cycles early, an early lane 0 of module 3 and of module 0, and a latest lane whose
+       beat 1 fails its check and is spared (13 from the latest arrival that the measurement used, 15
+       from the latest lane in service)
    * - ``test=repair``
      - after repairs whose acknowledgement comes at N - D - 1, N - D and N - D + 1
    * - ``test=retrain``
@@ -228,7 +232,9 @@ largest figure are both 13. The check is made at these points:
    * - ``test=ranking``
      - after automatic repair at every window length
    * - ``test=link_faults``
-     - after each link-up case, counted from the latest lane of the measured span
+     - after each link-up case, counted from the latest lane of the measured span, including automatic
+       repair on modules started with dead lanes, a number bit stuck at one for the whole run, a start
+       that applies in the cycle of a stop, and a module stopped while another's alignment is outstanding
 
 Sign-off runs these on the RTL (its bench check) and on the final netlists (its gate-level check, from
 three random start states and from all ones): at the top with the spine's final netlist and the

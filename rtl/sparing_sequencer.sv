@@ -763,10 +763,11 @@ module sparing_sequencer #(
         end
     end
 
-    // The phase is dropped only once no alignment is issued or waits for its result. An alignment that
-    // passes in the meantime proves the phase and number, and its module starts, so the phase is kept:
-    // dropped under a running module, it would hold every later training off both the measurement and
-    // a lone alignment.
+    // The phase is dropped only from a pending drop, which holds off new lone alignments, once no
+    // alignment is issued or waits for its result. An alignment that passes in the meantime proves the
+    // phase and number, and its module starts, so the phase is kept: dropped under a running module, it
+    // would hold every later training off both the measurement and a lone alignment. The drop never
+    // follows its event in the same cycle, since an alignment issued then shows only a cycle later.
     assign settled = !any_active & (align_wait == 4'd0) & (align_issued == 4'd0);
 
     always_ff @(posedge clk_core) begin
@@ -784,7 +785,7 @@ module sparing_sequencer #(
             end else if (drop_pending | lone_failure | (active_before & !any_active)) begin
                 if (any_active) begin
                     drop_pending <= 1'b0;
-                end else if (settled) begin
+                end else if (settled & drop_pending) begin
                     port_aligned <= 1'b0;
                     drop_pending <= 1'b0;
                 end else begin

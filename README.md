@@ -94,16 +94,20 @@ Found by the tests and by reading:
 - The start map that spares a failed lane at link-up pairs it with the agreed map's lower skip, by
   position, since the spine holds no lane grades (*Design review* row 22).
 - Where only one of the eight lanes 0 and 1 shows the marker at a port measurement, its flit number is
-  taken unchecked; a wrong number fails every lane and the port is measured again. Bench run
+  taken unchecked. A wrong number fails every other lane, and after four failures the port is measured
+  again; the dead lanes are then spared one round later than a first reading of the rule gives, since
+  lanes are compared within one count only (*Design review* row 42). Bench run
   `test=link_faults` covers that case and votes of four against four, three against two and two against
-  two. A stuck bit that stays on the lane, a measurement that starts between a train and a late lane,
-  an early lane 0 that qualifies alone, automatic repair with dead lanes, a latest lane with a bad
-  beat 1 and the entry to aligned on `align_done` alone are not covered by a bench run (*Design review*,
-  rows 17 to 27). Cases for them are written from the specification but are not in the bench yet. In
-  a first run of them, two cases fail. In one the RTL differs from the specification: a module spared at
-  its second alignment also sets its bit in `IRQ_STATUS` [11:8], which *Sideband protocol* (Training)
-  gives only to a module that gives up. The other case is wrong itself: it expects a failing grade on
-  lanes that the specification grades good again once they are clean in service.
+  two, and cases with bit 8 of a number lane stuck at one for the whole run.
+- Every link-up case of *Design review* rows 17 to 27 has a bench run, named in those rows. One part is
+  not separated by any run: a module enters aligned on `align_done`, a few cycles after `align_point`,
+  and register reads cannot resolve those cycles, so no run tells the two entries apart.
+- The latency of 13 cycles counts from the latest arrival that the port measurement used (*Interface*,
+  Latency). When that lane fails its beat 1 check and is spared, the flits take 15 cycles counted from
+  the latest lane still in service (bench case "bad beat 1 on the latest lane").
+- A far `TRAIN_REQ` or a lost lock in the cycle of a module's fourth failure, while another module runs,
+  sends the module to training although it is marked as given up. It aligns alone four more times and
+  gives up again, with a second interrupt (*Design review* row 44). No run covers it.
 - A window end that reaches the sequencer up to 32 cycles after a repair applies is ignored, so a fresh
   candidate from a window that ends just after the switch waits for the next window end.
 - Mutants that survive, each because no legal input reaches the changed logic (argued by reading, not
@@ -131,9 +135,6 @@ Found by the tests and by reading:
 - The thinnest budget side is the payload's hold on the partition side, 4.1 ps at the fast corner
   (module 2), and the status outputs' at 7.4 ps. Both rest on the partition's hold repair, which pads
   to its own margin against the -52 and -40 ps minimums.
-- The header comments of the RTL modules `control_station` and `d2drx` still say that the control station
-  sits beside the sequencer, while the flow now places it beside the partition's pins. The RTL is frozen,
-  so they were left unchanged.
 - The kit has no layout of its SRAMs, so their cells in the hand-off GDS are empty placeholders, and
   chip assembly must merge the memories' own layout in.
 
