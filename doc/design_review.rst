@@ -490,7 +490,8 @@ below.
      - bench run ``test=link_faults``: every link-up case requires the bit clear on each module that comes
        up, spared ones too, and case "stuck bit 8 on the only number lane" reads it set on every module
        after four failures with no module running; bench runs ``test=skew +phase=0`` and ``+phase=1`` read
-       only the started bits after each measurement case
+       only the started bits after each measurement case. On the sequencer before the change these checks
+       fail in both runs (``runs/excerpts/2026-12-23-link-up-cases-bad-rtl.txt``).
    * - 39
      - A start applies in the cycle in which a far ``TRAIN_REQ``, a lost lock or a retrain command stops
        module 1. The partition has taken the start map and delivers, and "started" is set, but the
@@ -500,7 +501,8 @@ below.
      - bench run ``test=link_faults``, case "start in the cycle of a stop" (module 1; a lost lock at every
        offset from -8 to +6 cycles around the start, a far ``TRAIN_REQ`` and a retrain command at both
        register clock phases found by bisection): the first offset at which the started bit is set sets
-       "left running" too
+       "left running" too. With the start taken out of the event again, the case fails at exactly those
+       offsets (lost lock at +4, far ``TRAIN_REQ`` at +2, retrain command at +1 and 0).
    * - 40
      - The proposal's reason that ``REPAIR_STATUS`` result 6 reports every spare holds for one start
        only: three modules spared at one link-up leave the last start in ``REPAIR_STATUS``.
@@ -558,7 +560,9 @@ RTL, with a small testbench of the sequencer alone, found the rest below.
        module 0 at ten offsets around module 1's lone alignment: inside a passing one the phase is kept and
        module 0 realigns alone, after a failing one the port is measured again, and module 0 runs again
        every time) and "fourth failure in the cycle of a pass" (the phase is kept, and module 0 realigns
-       alone and gives up). Both cases fail on the sequencer before the change (OLDSEQ).
+       alone and gives up). Both cases fail on the sequencer before the change: module 0 was
+       not running 3,000 cycles after the far die's request at offsets -2 to +2, and the port aligned bit
+       cleared at module 0's fourth failure.
    * - 44
      - A far ``TRAIN_REQ`` or a lost lock in the cycle of a module's fourth failure, with another module
        running, sends the module to training instead of down, while it is marked as given up. It aligns
