@@ -77,9 +77,9 @@ The tables are written by ``scripts/bus_tables.py`` (``make bus-tables``) from t
 DEF. Each level's netlist and extracted parasitics come from its own sign-off output, and the
 partition's are read once for each of the four copies. Each mode and corner is timed in a session of
 its own. Each figure is the worst over the four copies, and the copy is named. The SRAMs have a
-typical-only view, so paths that start at an SRAM are estimates. The figures are those of the release
-1.1 record run (run record *Release 1.1: stations beside their pin bands and budgets that both levels
-keep*).
+typical-only view, so paths that start at an SRAM are estimates. The figures are those of the record
+run of commit f99cdd4 (run record *Link-up cases of the review, three sequencer fixes and a record
+run*), whose spine was laid out again after the sequencer changed.
 
 The budget tables split each partition pin's flat slack into a spine side and a partition side. For
 an input, the spine side is the partition's budget (its input delay) plus the clock at the copy's
@@ -93,22 +93,24 @@ copy's clock pin counts to the spine side, because the partition's sign-off star
 .. include:: bus_tables.inc
 
 Every bus meets setup and hold flat, in both modes and at both corners, and both sides of every
-partition budget are positive everywhere. The worst functional setup is +50.6 ps, from the fabric output
-register to the north pins, and the control station to the sequencer keeps +72.4 ps. Hold is tightest
-inside the partitions (+5.9 ps at the fast corner) and at the PHY boundary register (+13.7 ps).
+partition budget are positive everywhere. The worst functional setup is +44.0 ps, from the control
+station to the sequencer (module 2), where a module's failed lanes reach the spared start map and
+``REPAIR_STATUS``, and the fabric output register to the north pins keeps +52.3 ps. Hold is tightest at
+the PHY boundary register (+3.4 ps at the fast corner, +1.2 ps in the shift mode, on ``phy_rx_ready``
+of module 0) and inside the partitions (+5.9 ps).
 
 The station table shows every station register within 8 um of its pin, so the lane station's hop into
-the partition now takes 7.3 mm of wire in all and keeps 492.9 ps of setup. The far pair's 250 um moved
-into the hop from the PHY boundary register to the lane station, which runs mostly on M3, M5 and M7,
-takes about one repeater per bit (3,459 nets for 1,156 bits) and keeps 234.5 ps of setup at the slow
-corner (module 3). Each partition's stations are clocked within 9 ps of its registers' mean.
+the partition takes 7.2 mm of wire in all and keeps 487.6 ps of setup. The far pair's 250 um lie in
+the hop from the PHY boundary register to the lane station, which runs mostly on M3, M5 and M7, takes
+about one repeater per bit (3,458 nets for 1,156 bits) and keeps 246.6 ps of setup at the slow corner
+(module 3). Each partition's registers are clocked 6.5 to 12.5 ps before its stations' mean at the
+slow corner.
 
 In release 1.0 the far pair's stations sat in the near pair's half of the die, and the spine overran
 the lane budget by 88.5 ps. The status and register bus outputs went from a spine side of +34.4 ps to
 -24.4 ps in the first trial of the new placement, because the return from module 0 to the register
 bridge grew by 47 ps of wire and the bridge's clock came 32 ps earlier, and their share went from 50%
-to 55%. The sideband input and the PHY pins to the boundary register lost about 20 ps of setup in the
-new placement and keep +56.8 and +214.3 ps. *Constraints* gives each budget's derivation.
+to 55%. The sideband input and the PHY pins to the boundary register keep +114.4 and +205.1 ps. *Constraints* gives each budget's derivation.
 
 Running the check
 -----------------

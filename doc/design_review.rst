@@ -557,7 +557,8 @@ RTL, with a small testbench of the sequencer alone, found the rest below.
        that passes in the meantime keeps it. *Sideband protocol* (Training) states when the port
        aligned bit clears.
      - bench run ``test=link_faults``, cases "stop during a lone alignment" (a far ``TRAIN_REQ`` stops
-       module 0 at ten offsets around module 1's lone alignment: inside a passing one the phase is kept and
+       module 0 at fourteen offsets around module 1's lone alignment, in single cycles across both of its
+       edges: inside a passing one the phase is kept and
        module 0 realigns alone, after a failing one the port is measured again, and module 0 runs again
        every time) and "fourth failure in the cycle of a pass" (the phase is kept, and module 0 realigns
        alone and gives up). Both cases fail on the sequencer before the change: module 0 was
@@ -578,4 +579,7 @@ RTL, with a small testbench of the sequencer alone, found the rest below.
      - serious
      - The phase is dropped only from a pending drop, a cycle after its event at the earliest, and no new
        lone alignment is issued while the drop is pending.
-     - COVER45
+     - bench run ``test=link_faults``, case "stop during a lone alignment": offset -3 stops module 0 in
+       the cycle in which module 1's alignment is issued, the phase is kept and module 0 runs again. On
+       the sequencer of the fix of row 43 the case fails there (module 1 runs with the port aligned bit
+       clear and module 0 trains for ever).

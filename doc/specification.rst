@@ -45,13 +45,14 @@ Cell counts
 The requirements plan about 110,000 cells and eight SRAMs as placed, which the limits share as about
 24,000 cells for each partition and about 14,000 for the spine. ``DESKEW_DEPTH`` was set to 7 at the
 first synthesis to bring the partition nearest its share, and it stays there. The synthesized netlists
-come to 114,041 cells for the whole die, and the layout adds the cells that the plan did not count:
+come to 114,272 cells for the whole die, and the layout adds the cells that the plan did not count:
 hold buffers above all (3,769 in each partition, many of them on the SRAMs' inputs), repair and port
 buffers, and the clock trees. The spine grew by about 3,600 synthesized cells with the link-up
 measurement and the sparing rules (*Sideband protocol*, Training). In release 1.1 the far pair's lanes
 run the spine's length between the PHY boundary register and their stations, which added about 1,200
 repeaters to the spine, while its hold repair fell by about 650 cells, and each partition's hold repair
-grew by about 90 cells with the new hold minimums at its outputs. We therefore plan on about 29,300
+grew by about 90 cells with the new hold minimums at its outputs. The sequencer fixes after release
+1.1 (*Design review* rows 38 to 45) added about 230 synthesized cells to the spine. We therefore plan on about 29,300
 placed cells for each partition, 28,000 for the spine and 145,000 for the whole die, with the eight SRAMs. The partition's outline does not move, since it was sized from cell area at 52% utilization.
 
 The counts come from ``make cell-count`` on the final layouts. A synthesized cell keeps its name
@@ -72,48 +73,48 @@ logic function and are left out of the placed count.
      - about 110,000
    * - after synthesis
      - 23,604
-     - 19,625
-     - 114,041
+     - 19,856
+     - 114,272
    * - synthesized cells kept in the layout
      - 23,454
-     - 19,474
-     - 113,290
+     - 19,572
+     - 113,388
    * - scan-out buffers
      - 6
-     - 5
-     - 29
+     - 8
+     - 32
    * - port buffers
      - 933
      - 2,285
      - 6,017
    * - design and timing repair
      - 770
-     - 4,030
-     - 7,110
+     - 3,708
+     - 6,788
    * - clock tree
      - 397
-     - 408
-     - 1,996
+     - 571
+     - 2,159
    * - hold repair
      - 3,769
-     - 1,818
-     - 16,894
+     - 2,074
+     - 17,150
    * - placed
      - 29,329
-     - 28,020
-     - 145,336
+     - 28,218
+     - 145,534
    * - tap and end cells
      - 1,607
      - 3,152
      - 9,580
    * - placed with taps and SRAMs
      - 30,938 (2 SRAMs)
-     - 31,176
-     - 154,924 (8 SRAMs)
+     - 31,374
+     - 155,122 (8 SRAMs)
    * - fill and decap
      - 36,055
-     - 65,942
-     - 210,162
+     - 66,331
+     - 210,551
 
 Partition pipeline
 ------------------

@@ -4,19 +4,19 @@ d2drx,bench_latency_cycles,13
 d2drx,bench_latency_spread_cycles,0
 d2drx,bench_traffic_end_ns,2069
 d2drx,bench_traffic_start_ns,1181
-d2drx,cell_area_um2,4499.68
+d2drx,cell_area_um2,4514.26
 d2drx,core_area_um2,74477
 d2drx,die_area_um2,76853.6
 d2drx,excepted_endpoints,104
 d2drx,exceptions,7
-d2drx,hold_slack_ns,0.006035
+d2drx,hold_slack_ns,0.003588
 d2drx,max_delays_ns,25.5156
 d2drx,period_ns,0.888888
-d2drx,power_mw,101.603
-d2drx,setup_slack_ns,0.056891
-d2drx,synth_cells,19625
-d2drx,timed_endpoints,39614
-d2drx,wire_length_um,524801
+d2drx,power_mw,101.9
+d2drx,setup_slack_ns,0.044442
+d2drx,synth_cells,19856
+d2drx,timed_endpoints,39619
+d2drx,wire_length_um,527099
 rx_module,bench_flits_per_kilocycle,2000
 rx_module,bench_latency_cycles,13
 rx_module,bench_latency_spread_cycles,0
