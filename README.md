@@ -13,8 +13,16 @@ Release 1.1 is commit f4d9316 (tag `release-1.1`). It places every spine station
 partition's pin band and gives the partition budgets that both levels keep, at every copy, in both modes
 and at both corners. Its `make signoff` gives SIGNOFF PASS for `rx_module` and for `d2drx`, and every
 own check, the budget check and the hand-off read-back pass (`runs/2026-12-23-release-1.1.rst`). The
-figures below come from its record run. Release 1.0 (commit 42011d4) is described in
-`runs/2026-12-23-release-1.0.rst`.
+Release 1.0 (commit 42011d4) is described in `runs/2026-12-23-release-1.0.rst`.
+
+Main holds the work after release 1.1: bench cases for the link-up cases that no run covered
+(*Design review* rows 17 to 27), and three sequencer fixes that those cases and their reviews led to
+(rows 38 to 45). A whole `make signoff --record` on a clean checkout of commit f99cdd4 passed every
+check at both levels except sign-off's gate-level simulation, where the new measurement cases failed
+on a fault of the bench itself (`runs/2026-12-23-link-up-cases.rst`). The bench is mended in commit
+5a08a03, whose layouts are byte-identical to that run's. GATESIM_STATUS Main is not signed off until a
+whole run passes, and release 1.1 stays the last release. The figures below come from the record run
+of f99cdd4.
 
 ## Targets and results
 
@@ -23,19 +31,19 @@ estimates.
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
-| core clock | 1.125 GHz (888.9 ps) | rx_module setup +51.8 ps, hold +5.9 ps; d2drx setup +56.9 ps, hold +6.0 ps; both modes, every corner | `runs/signoff.csv` |
+| core clock | 1.125 GHz (888.9 ps) | rx_module setup +51.8 ps, hold +5.9 ps; d2drx setup +44.4 ps, hold +3.6 ps; both modes, every corner | `runs/signoff.csv` |
 | register clock | 562.5 MHz, divided and synchronous | generated in the spine, timed with clk_core | `constraints/d2drx_clocks.sdc` |
 | scan shift | 200 MHz, full scan | every chain shifts at both levels (8 per partition; 40 at the top, 32 of them through the partitions) | `make checks` |
 | throughput | 2,000 flits per 1,000 cycles | 2,000 (bench, `test=workload`) | `runs/signoff.csv` |
 | latency | at most 18 cycles, same for all modules | 13 cycles for every module in every run that checks it, on the RTL and both levels' final netlists | *Specification*, Latency |
-| cells as placed | about 110,000 and 8 SRAMs | 114,041 synthesized, 145,336 placed (whole die, see Cell counts) | `make cell-count` |
+| cells as placed | about 110,000 and 8 SRAMs | 114,272 synthesized, 145,534 placed (whole die, see Cell counts) | `make cell-count` |
 | partition utilization | 52% | 53.4% routed (SRAMs and taps included) | `scripts/check_utilization.py` |
 | channel between partitions | at most 12 um | 9.72 um | `scripts/check_channel.py` |
-| SLVT share | at most 32% of cells | 1.9% (rx_module), 2.4% (whole die) | `scripts/check_slvt_share.py` |
+| SLVT share | at most 32% of cells | 1.9% (rx_module), 3.5% (whole die) | `scripts/check_slvt_share.py` |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29%, top 1.69% from 49 bump sites per rail (estimates) | `runs/signoff.csv` |
-| power | none | rx_module 20.4 mW, d2drx 101.6 mW with four partitions (estimates) | `runs/signoff.csv` |
-| port budget for each partition | a budget each | six budget groups, both sides positive at every copy, in both modes and at both corners (worst 4.1 ps, payload hold on the partition side) | `make bus-tables`, *Spine bus plan* |
-| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +50.6 ps (slow), hold +5.9 ps (fast); shift hold +5.9 ps | `runs/2026-12-23-release-1.1.rst` |
+| power | none | rx_module 20.4 mW, d2drx 101.9 mW with four partitions (estimates) | `runs/signoff.csv` |
+| port budget for each partition | a budget each | six budget groups, both sides positive at every copy, in both modes and at both corners (worst 4.0 ps, payload hold on the partition side) | `make bus-tables`, *Spine bus plan* |
+| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +44.0 ps (slow), hold +3.4 ps (fast); shift hold +1.2 ps | `runs/2026-12-23-link-up-cases.rst` |
 
 ## Cell counts
 
@@ -46,8 +54,8 @@ copies of the partition. `make cell-count` writes the breakdown by layout stage 
 | level | planned | synthesized | placed | placed with taps and SRAMs |
 | --- | --- | --- | --- | --- |
 | rx_module, each | about 24,000 | 23,604 | 29,329 | 30,938 |
-| d2drx, spine only | about 14,000 | 19,625 | 28,020 | 31,176 |
-| whole die | about 110,000 and 8 SRAMs | 114,041 | 145,336 | 154,924 (8 SRAMs) |
+| d2drx, spine only | about 14,000 | 19,856 | 28,218 | 31,374 |
+| whole die | about 110,000 and 8 SRAMs | 114,272 | 145,534 | 155,122 (8 SRAMs) |
 
 ## RTL freeze and outline
 
@@ -132,9 +140,13 @@ Found by the tests and by reading:
   with and without the fault. Run on lane 0 of module 0 after lane 1 of module 3 (`0 7`), the same
   model finds 2,540 differing cases, and the votes of `test=link_faults` catch that fault.
 - The top's drop analysis loads each partition's power at one point, not over its supply pins.
-- The thinnest budget side is the payload's hold on the partition side, 4.1 ps at the fast corner
-  (module 2), and the status outputs' at 7.4 ps. Both rest on the partition's hold repair, which pads
+- The thinnest budget side is the payload's hold on the partition side, 4.0 ps at the fast corner
+  (module 2), and the status outputs' at 7.3 ps. Both rest on the partition's hold repair, which pads
   to its own margin against the -52 and -40 ps minimums.
+- Since the sequencer fixes the spine's thinnest hold is `phy_rx_ready[0]` into the PHY boundary
+  register: +3.6 ps at sign-off and +1.2 ps in flat timing, in the shift mode at the fast corner
+  (release 1.1: worst hold +6.0 ps at sign-off and +5.9 ps flat, elsewhere). Both are met, and the hold
+  repair's margin was not raised.
 - The kit has no layout of its SRAMs, so their cells in the hand-off GDS are empty placeholders, and
   chip assembly must merge the memories' own layout in.
 
