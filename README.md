@@ -18,11 +18,12 @@ Release 1.0 (commit 42011d4) is described in `runs/2026-12-23-release-1.0.rst`.
 Main holds the work after release 1.1: bench cases for the link-up cases that no run covered
 (*Design review* rows 17 to 27), and three sequencer fixes that those cases and their reviews led to
 (rows 38 to 45). A whole `make signoff --record` on a clean checkout of commit f99cdd4 passed every
-check at both levels except sign-off's gate-level simulation, where the new measurement cases failed
-on a fault of the bench itself (`runs/2026-12-23-link-up-cases.rst`). The bench is mended in commit
-5a08a03, whose layouts are byte-identical to that run's. GATESIM_STATUS Main is not signed off until a
-whole run passes, and release 1.1 stays the last release. The figures below come from the record run
-of f99cdd4.
+check at both levels except sign-off's gate-level simulation (and the top's levels check, which
+follows the partition's verdict). There the new measurement cases failed on a fault of the bench
+itself (`runs/2026-12-23-link-up-cases.rst`). The bench is mended in commit 5a08a03, whose layouts are
+byte-identical to that run's, and on it the gate-level simulation passes at both levels. Main is not
+signed off until a whole run passes, and release 1.1 stays the last release. The figures below come
+from the record run of f99cdd4.
 
 ## Targets and results
 
@@ -59,10 +60,13 @@ copies of the partition. `make cell-count` writes the breakdown by layout stage 
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit eeb0e84 and changed once after it, at commit 7374cbd, for link-up with
-dead lanes and one repair per failed lane in automatic mode. The reasons are the failing cases of the
-closure review, and *Design review* rows 17 to 32 give each with its fix and its bench run; the record
-is `runs/2026-12-23-link-up-dead-lanes.rst`. An RTL change needs a reason from a report, a review or a
+The RTL was frozen at commit eeb0e84. It changed at commit 7374cbd for link-up with dead lanes and one
+repair per failed lane in automatic mode (*Design review* rows 17 to 32, record
+`runs/2026-12-23-link-up-dead-lanes.rst`), and in the sequencer alone at commits b9a29e5, 82f5f18 and
+f99cdd4, for the interrupt at failed alignments and for the port's measured phase (rows 38 to 45, record
+`runs/2026-12-23-link-up-cases.rst`). Each sequencer change follows a reading by a reviewer with no part in
+it: the first was read before it was written, the other two are the fixes that the readings proposed,
+and the first of those was read again once written. Commit c136390 changed two RTL comments only. An RTL change needs a reason from a report, a review or a
 failing test. The outlines did not move, and they are the die-area goals of the specification's limits
 (13,300 um2 and 76,860 um2):
 
@@ -76,18 +80,21 @@ spine width and the channel in `flow/d2drx.tcl`.
 
 ## Status
 
-`signoff/pending` is empty.
+`signoff/pending` lists the gate-level simulation at both levels, and the top's levels check, which
+follows the partition's verdict. The last whole run, `make signoff --record` on a clean checkout of
+f99cdd4, gave:
 
 | level | verdict | checks | coverage (lines, branches) | mutants (all, control) |
 | --- | --- | --- | --- | --- |
-| rx_module | SIGNOFF PASS (release) | 29 pass | 99.8%, 97.7% | 27 of 30, 20 of 20 |
-| d2drx | SIGNOFF PASS (release) | 30 pass | 98.7%, 95.5% | 28 of 30, 19 of 20 |
+| rx_module | SIGNOFF FAIL on gatesim | 27 pass, 1 fail | 99.8%, 97.7% | 27 of 30, 20 of 20 |
+| d2drx | SIGNOFF FAIL on gatesim and levels | 27 pass, 2 fail | 98.7%, 95.7% | 28 of 30, 19 of 20 |
 
-The figures of both levels were recorded in `runs/signoff.csv` by the whole runs of release 1.1's
-record run, and the release run held them to that record. The own checks pass on both builds: scan shift
-through every chain, SLVT share, utilization, channels, clock report, flat timing of both levels, the
-budget check with its self-test and the four-state reset check. CI (`make ci-all`) passed in 17 minutes
-at the end of the previous session, on commit 61facbd.
+The gate-level failure was a fault of the bench, mended in 5a08a03 (`runs/2026-12-23-link-up-cases.rst`).
+On 5a08a03 `signoff run --only gatesim` passes 24 of 24 items at both levels. The figures of that run are recorded in `runs/signoff.csv`. The own checks pass on its
+build: scan shift through every chain, SLVT share, utilization, channels, clock report, flat timing of
+both levels, the budget check with its self-test and the four-state reset check. Release 1.1 (commit
+f4d9316) passed every check with the release bars. CI (`make ci-all`) last passed at the landing of
+commit 1e32893.
 
 Hand-off: `make handoff` (part of `make signoff`) writes the GDS, LEF, Liberty, netlists, SPEF,
 standalone constraints and reports of both levels to `build/handoff`, and reads each view back with the
