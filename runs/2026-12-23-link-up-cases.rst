@@ -79,7 +79,11 @@ both. The read now stays behind a test of the key (commit 5a08a03, bench only).
 
 On 5a08a03, whose layouts are byte-identical to the run above, ``signoff run --only gatesim`` passes at
 both levels, 24 of 24 items each: every run on the synthesized and on the final netlist, from three
-random starts and from all ones.
+random starts and from all ones. A whole run of ``rx_module`` on 5a08a03 in the working build then
+passed 28 checks, the record check against ``runs/signoff.csv`` among them (19 of 19). Its only failure
+was the pending row for the gate-level simulation, which sign-off rejects once nothing fails under it
+(``nothing fails under the pending row rx_module:gatesim: remove the row``), so the pending list is
+empty again. No whole run of ``d2drx`` was made on 5a08a03.
 
 
 Figures of the record run, against release 1.1:
@@ -121,7 +125,8 @@ The own checks on this build, from its log:
 Not done
 --------
 
-- No whole ``make signoff`` has run on 5a08a03, so main is not signed off, and release 1.2 (the release
+- No whole ``make signoff`` has run on 5a08a03 (only the partition's whole run above), so main is not
+  signed off, and release 1.2 (the release
   bars on a clean checkout, and its tag) is not made. The record in ``runs/signoff.csv`` comes from the
   run above, on byte-identical layouts.
 - A module enters aligned on ``align_done``, a few cycles after ``align_point``. Register reads cannot
