@@ -17,13 +17,11 @@ Release 1.0 (commit 42011d4) is described in `runs/2026-12-23-release-1.0.rst`.
 
 Main holds the work after release 1.1: bench cases for the link-up cases that no run covered
 (*Design review* rows 17 to 27), and three sequencer fixes that those cases and their reviews led to
-(rows 38 to 45). A whole `make signoff --record` on a clean checkout of commit f99cdd4 passed every
-check at both levels except sign-off's gate-level simulation (and the top's levels check, which
-follows the partition's verdict). There the new measurement cases failed on a fault of the bench
-itself (`runs/2026-12-23-link-up-cases.rst`). The bench is mended in commit 5a08a03, whose layouts are
-byte-identical to that run's, and on it the gate-level simulation passes at both levels. Main is not
-signed off until a whole run passes, and release 1.1 stays the last release. The figures below come
-from the record run of f99cdd4.
+(rows 38 to 45, `runs/2026-12-23-link-up-cases.rst`). A whole `make signoff` on a clean checkout of
+commit 4c0d21f gives SIGNOFF PASS for `rx_module` and for `d2drx`, and every own check, the budget
+check and the hand-off read-back pass (`runs/2026-12-24-release-1.2.rst`). The figures below come from
+that run. Release 1.2 is this state judged with the release bars on a clean checkout; until that run
+passes and is tagged, release 1.1 stays the last release.
 
 ## Targets and results
 
@@ -44,7 +42,7 @@ estimates.
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29%, top 1.69% from 49 bump sites per rail (estimates) | `runs/signoff.csv` |
 | power | none | rx_module 20.4 mW, d2drx 101.9 mW with four partitions (estimates) | `runs/signoff.csv` |
 | port budget for each partition | a budget each | six budget groups, both sides positive at every copy, in both modes and at both corners (worst 4.0 ps, payload hold on the partition side) | `make bus-tables`, *Spine bus plan* |
-| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +44.0 ps (slow), hold +3.4 ps (fast); shift hold +1.2 ps | `runs/2026-12-23-link-up-cases.rst` |
+| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +44.0 ps (slow), hold +3.4 ps (fast); shift hold +1.2 ps | `runs/2026-12-24-release-1.2.rst` |
 
 ## Cell counts
 
@@ -80,23 +78,19 @@ spine width and the channel in `flow/d2drx.tcl`.
 
 ## Status
 
-`signoff/pending` is empty. The last whole runs of both levels, `make signoff --record` on a clean
-checkout of f99cdd4, gave:
+`signoff/pending` is empty. The last whole runs of both levels, `make signoff` (`--record`) on a clean
+checkout of 4c0d21f, gave:
 
 | level | verdict | checks | coverage (lines, branches) | mutants (all, control) |
 | --- | --- | --- | --- | --- |
-| rx_module | SIGNOFF FAIL on gatesim | 27 pass, 1 fail | 99.8%, 97.7% | 27 of 30, 20 of 20 |
-| d2drx | SIGNOFF FAIL on gatesim and levels | 27 pass, 2 fail | 98.7%, 95.7% | 28 of 30, 19 of 20 |
+| rx_module | SIGNOFF PASS | 28 pass | 99.8%, 97.7% | 27 of 30, 20 of 20 |
+| d2drx | SIGNOFF PASS | 29 pass | 98.7%, 95.7% | 28 of 30, 19 of 20 |
 
-The gate-level failure was a fault of the bench, mended in 5a08a03 (`runs/2026-12-23-link-up-cases.rst`).
-On 5a08a03 `signoff run --only gatesim` passes 24 of 24 items at both levels, and a whole run of
-`rx_module` in the working build passes every check (28), its record check against `runs/signoff.csv`
-included; its one failure was the pending row that this run showed to be stale, now removed. No whole
-run of `d2drx` has been made on 5a08a03. The figures of that run are recorded in `runs/signoff.csv`. The own checks pass on its
-build: scan shift through every chain, SLVT share, utilization, channels, clock report, flat timing of
-both levels, the budget check with its self-test and the four-state reset check. Release 1.1 (commit
-f4d9316) passed every check with the release bars. CI (`make ci-all`) last passed at the landing of
-commit 1e32893.
+The own checks pass on its build: scan shift through every chain, SLVT share, utilization, channels,
+clock report, flat timing of both levels, the budget check with its self-test and the four-state reset
+check. Its figures equal those in `runs/signoff.csv`, which were recorded on byte-identical layouts
+from commit f99cdd4. Release 1.1 (commit f4d9316) passed every check with the release bars. CI
+(`make ci-all`) last passed at the landing of commit 4c0d21f.
 
 Hand-off: `make handoff` (part of `make signoff`) writes the GDS, LEF, Liberty, netlists, SPEF,
 standalone constraints and reports of both levels to `build/handoff`, and reads each view back with the
