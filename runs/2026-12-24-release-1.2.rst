@@ -58,3 +58,48 @@ checks on this build:
     FLAT func fast: setup 249.6 ps (0 failing), hold 3.4 ps (0 failing), PASS (5 s)
     FLAT shift slow: setup 1276.1 ps (0 failing), hold 12.5 ps (0 failing), PASS (5 s)
     FLAT shift fast: setup 1834.1 ps (0 failing), hold 1.2 ps (0 failing), PASS (4 s)
+    BUDGET CHECK: PASS (6 groups, 2 modes, 2 corners)
+    RESET CHECK: PASS
+    HANDOFF READBACK: PASS (0 failed)
+
+Release run
+-----------
+
+Commit 3eb1791, which adds only this record's first part and the README's state to 4c0d21f, was cloned
+into an empty folder with an empty ``build/`` and judged by
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release``. It took 95 minutes on 8 cores with nothing else
+running and exited 0. The commit is tagged ``release-1.2``. The excerpt is
+``excerpts/2026-12-24-release-1.2.txt``.
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rx_module: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS d2drx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    FLAT TIMING: PASS
+    BUDGET CHECK: PASS (6 groups, 2 modes, 2 corners)
+    pass: the budget check fails on a negative spine side at the shift mode's fast corner
+    RESET CHECK: PASS
+    HANDOFF READBACK: PASS (0 failed)
+
+The final DEFs of both levels are byte-identical to the record run's, the record check compared the
+figures with ``runs/signoff.csv`` at both levels, and the run left every committed file unchanged (the
+pin tables and bus plan tables that it writes came out equal to the committed ones). The mutants'
+survivors and the own checks' figures are the same as in the record run above.
+
+The layout picture ``2026-12-24-release-1.2-top.png`` is from this run's final DEF of the top, with
+cells coloured by unit as in the release 1.1 picture.
+
+Not done
+--------
+
+- A module enters aligned on ``align_done``, a few cycles after ``align_point``. Register reads cannot
+  resolve those cycles, so no run tells the two entries apart (*Design review* row 26).
+- *Design review* row 44 (a give-up that a stop in the same cycle delays by one round) is not changed,
+  and no run covers it.
+- The spine's thinnest hold is +3.6 ps at sign-off and +1.2 ps flat (``phy_rx_ready[0]`` into the PHY
+  boundary register, shift mode, fast corner), against +6.0 and +5.9 ps in release 1.1. Both are met,
+  and the hold repair's margin was not raised.
+- CI had not run on 3eb1791 when the release run started; it last passed at the landing of 4c0d21f,
+  which differs from 3eb1791 in documents only.

@@ -300,3 +300,23 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 19,856 cells synthesized
      - ``2026-12-24-release-1.2.rst``
+   * - release 1.2, clean checkout of 3eb1791 (``make signoff``, ``--release``)
+     - rx_module
+     - route, eco, final
+     - +42.5 (sign-off +51.8)
+     - 0
+     - +6.7 (sign-off +5.9)
+     - 0
+     - 0
+     - 23,604 cells synthesized, 53.4%
+     - ``2026-12-24-release-1.2.rst``
+   * - release 1.2, clean checkout of 3eb1791 (``make signoff``, ``--release``)
+     - d2drx
+     - route, eco, final
+     - +44.9 (sign-off +44.4)
+     - 0
+     - +3.7 (sign-off +3.6)
+     - 0
+     - 0
+     - 19,856 cells synthesized
+     - ``2026-12-24-release-1.2.rst``

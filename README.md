@@ -7,21 +7,16 @@ lane grades, trades repair and retrain requests with the far die over a sideband
 54-byte payloads per cycle on an 864-bit fabric stream. The top level `d2drx` is the spine; it places
 four copies of the hardened partition `rx_module`.
 
-![d2drx routed, cells coloured by unit: lane stations cyan, payload stations red and control stations purple in columns beside each partition's pin band, the PHY boundary register blue at the south edge (release 1.1 record run, 2026-12-23)](runs/2026-12-23-release-1.1-top.png)
+![d2drx routed, cells coloured by unit: lane stations cyan, payload stations red and control stations purple in columns beside each partition's pin band, the PHY boundary register blue at the south edge (release 1.2 run, 2026-12-24)](runs/2026-12-24-release-1.2-top.png)
 
-Release 1.1 is commit f4d9316 (tag `release-1.1`). It places every spine station beside its
-partition's pin band and gives the partition budgets that both levels keep, at every copy, in both modes
-and at both corners. Its `make signoff` gives SIGNOFF PASS for `rx_module` and for `d2drx`, and every
-own check, the budget check and the hand-off read-back pass (`runs/2026-12-23-release-1.1.rst`). The
-Release 1.0 (commit 42011d4) is described in `runs/2026-12-23-release-1.0.rst`.
-
-Main holds the work after release 1.1: bench cases for the link-up cases that no run covered
-(*Design review* rows 17 to 27), and three sequencer fixes that those cases and their reviews led to
-(rows 38 to 45, `runs/2026-12-23-link-up-cases.rst`). A whole `make signoff` on a clean checkout of
-commit 4c0d21f gives SIGNOFF PASS for `rx_module` and for `d2drx`, and every own check, the budget
-check and the hand-off read-back pass (`runs/2026-12-24-release-1.2.rst`). The figures below come from
-that run. Release 1.2 is this state judged with the release bars on a clean checkout; until that run
-passes and is tagged, release 1.1 stays the last release.
+Release 1.2 is commit 3eb1791 (tag `release-1.2`). It adds bench cases for the link-up cases that no
+run covered (*Design review* rows 17 to 27), and three sequencer fixes that those cases and their
+reviews led to (rows 38 to 45, `runs/2026-12-23-link-up-cases.rst`). Its `make signoff` with the
+release bars on a clean checkout gives SIGNOFF PASS for `rx_module` and for `d2drx`, and every own
+check, the budget check and the hand-off read-back pass (`runs/2026-12-24-release-1.2.rst`). The
+figures below come from that run and the record run before it. Release 1.1 (commit f4d9316) is
+described in `runs/2026-12-23-release-1.1.rst` and release 1.0 (commit 42011d4) in
+`runs/2026-12-23-release-1.0.rst`.
 
 ## Targets and results
 
@@ -78,19 +73,18 @@ spine width and the channel in `flow/d2drx.tcl`.
 
 ## Status
 
-`signoff/pending` is empty. The last whole runs of both levels, `make signoff` (`--record`) on a clean
-checkout of 4c0d21f, gave:
+`signoff/pending` is empty. The last whole runs of both levels, `make signoff` on clean checkouts of
+4c0d21f (`--record`) and of 3eb1791 (`--release`, release 1.2), gave:
 
 | level | verdict | checks | coverage (lines, branches) | mutants (all, control) |
 | --- | --- | --- | --- | --- |
-| rx_module | SIGNOFF PASS | 28 pass | 99.8%, 97.7% | 27 of 30, 20 of 20 |
-| d2drx | SIGNOFF PASS | 29 pass | 98.7%, 95.7% | 28 of 30, 19 of 20 |
+| rx_module | SIGNOFF PASS | 28 pass (29 with the record check) | 99.8%, 97.7% | 27 of 30, 20 of 20 |
+| d2drx | SIGNOFF PASS | 29 pass (30 with the record check) | 98.7%, 95.7% | 28 of 30, 19 of 20 |
 
-The own checks pass on its build: scan shift through every chain, SLVT share, utilization, channels,
+The own checks pass on both builds: scan shift through every chain, SLVT share, utilization, channels,
 clock report, flat timing of both levels, the budget check with its self-test and the four-state reset
-check. Its figures equal those in `runs/signoff.csv`, which were recorded on byte-identical layouts
-from commit f99cdd4. Release 1.1 (commit f4d9316) passed every check with the release bars. CI
-(`make ci-all`) last passed at the landing of commit 4c0d21f.
+check. Their figures equal those in `runs/signoff.csv`, which were recorded on byte-identical layouts
+from commit f99cdd4. CI (`make ci-all`) last passed at the landing of commit 4c0d21f.
 
 Hand-off: `make handoff` (part of `make signoff`) writes the GDS, LEF, Liberty, netlists, SPEF,
 standalone constraints and reports of both levels to `build/handoff`, and reads each view back with the
@@ -182,7 +176,7 @@ sign-off of both levels, and ends with a line `N passed, N failed`. It took 15 m
 | `make pin-tables` | the pin tables of both levels from the final layouts |
 | `make picture LEVEL=rx_module STAGE=place` | a layout picture with cells coloured by unit |
 
-`build/` holds every result and is never committed. On 8 cores both levels build in about 7 minutes, and the whole `make signoff` took 118 minutes in the release 1.1 run (sign-off of the partition 31, of the top 59, own checks 20, hand-off 10).
+`build/` holds every result and is never committed. On 8 cores both levels build in about 7 minutes, and the whole `make signoff` took 95 minutes in the release 1.2 run.
 
 ## Documents
 
