@@ -48,7 +48,7 @@ stamp = @mkdir -p $(@D); md5sum $(filter-out FORCE,$^) > $@.new; \
 # Per level: synthesis, the layout stages in order, GDS. Each stage reads the checkpoint of the one before.
 define level
 .PHONY: $(1)-synth $(foreach stage,$(STAGES),$(1)-$(stage)) $(1)-gds $(1)-check
-$(1)_LAYOUT_INPUTS := flow/common.tcl flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc) tools/pnr_hooks.tcl $($(1)_VIEWS)
+$(1)_LAYOUT_INPUTS := flow/common.tcl flow/hold_classes.tcl flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc) tools/pnr_hooks.tcl $($(1)_VIEWS)
 
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/inputs/synth

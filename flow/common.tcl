@@ -67,6 +67,17 @@ proc set_layout_dont_use {} {
   set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */SDFL* */DFFL* */ICG* */DHL* */DLL*}]
 }
 
+# Hold repair takes the options that the settings ask for, and keeps the stage's setup margin. Where they
+# name the kit's delay cells, which layout otherwise bars with the other cells below one drive, repair may
+# use them, so that one cell does the work of a chain of buffers.
+proc repair_hold {margin {setup_margin 0}} {
+  set ::hold_options {}
+  if {[info exists ::hold_pads_misses_only] && $::hold_pads_misses_only} { run_hook hold_options }
+  if {[info exists ::hold_delay_cells]} { unset_dont_use [get_lib_cells $::hold_delay_cells] }
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$::hold_options
+  if {[info exists ::hold_delay_cells]} { set_dont_use [get_lib_cells $::hold_delay_cells] }
+}
+
 proc load_checkpoint {stage} {
   read_kit_lefs
   read_corners

@@ -1,6 +1,7 @@
 # Clock tree, port budgets against the built tree, setup and hold repair
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$design.tcl
+source $flow_dir/hold_classes.tcl
 load_checkpoint place
 
 # The SRAMs' clock pins are taken off the clock net while the tree is built, so the builder gives them
@@ -40,9 +41,10 @@ set cts_options {-root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8
 run_hook cts_options
 clock_tree_synthesis {*}$cts_options
 
-# Each SRAM takes the nearest leaf net of its own clock. Only flops that shared the SRAM's net before the
-# tree are candidates: a leaf behind a clock gate would gate the SRAM's clock too.
-foreach item $sram_clocks {
+# Without a planned lead, each SRAM takes the nearest leaf net of its own clock. Only flops that shared
+# the SRAM's net before the tree are candidates: a leaf behind a clock gate would gate the SRAM's clock
+# too.
+foreach item [expr {[info exists sram_clock_lead] ? {} : $sram_clocks}] {
   lassign $item clock_pin root_net
   set leaves {}
   foreach inst [$block getInsts] {
@@ -208,16 +210,80 @@ if {[info exists delayed_partitions] && $delayed_partitions} {
   }
 }
 
+# SRAM clocks planned against their writers
+# The SRAMs' inputs need 50 ps of hold, and on a leaf of the tree an SRAM was clocked about 50 ps after
+# the registers that write into it. Where the settings give a lead, each SRAM gets a clock buffer of its
+# own, driven from the net of its clock's tree (behind no gate) at which the SRAM's clock arrives closest
+# to sram_clock_lead ahead of the mean arrival of its writers at the slow corner. The read data then
+# leave earlier too, and the writers' paths give up that lead from their setup slack.
+if {[info exists sram_clock_lead]} {
+  foreach item $sram_clocks {
+    lassign $item clock_pin root_net
+    set sram [$clock_pin getInst]
+    set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
+    set writers {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      set cell [get_cells -of_objects $start]
+      if {[llength $cell] && [string match SDFH* [get_property $cell ref_name]]} { lappend writers [get_full_name $cell]/CLK }
+    }
+    set writers [lsort -unique $writers]
+    if {![llength $writers]} { error "no register writes into [$sram getName]" }
+    set writer_arrival [expr {[tcl::mathop::+ {*}[lmap pin $writers { clock_arrival $pin slow }]] / double([llength $writers])}]
+    set target [expr {$writer_arrival - $sram_clock_lead}]
+
+    # candidate nets of the SRAM's own tree, nearest in arrival first
+    set box [$sram getBBox]
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {![string match "clkbuf_*_[$root_net getName]" [$inst getName]]} continue
+      set output NULL
+      foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+      set arrival [clock_arrival [$inst getName]/[[$output getMTerm] getName] slow]
+      set inst_box [$inst getBBox]
+      set distance [expr {(abs([$inst_box xMin] - [$box xMin]) + abs([$inst_box yMin] - [$box yMin])) / double($dbu)}]
+      lappend candidates [list $arrival [$output getNet] $distance]
+    }
+
+    # The buffer's delay into the SRAM's clock pin is measured on a first choice and the net chosen again
+    # with it, twice.
+    set pin_name [$sram getName]/[[$clock_pin getMTerm] getName]
+    set buffer_delay $sram_clock_buffer_delay
+    set cell ""
+    for {set round 0} {$round < 3} {incr round} {
+      set ranked [lsort -real -index 0 [lmap candidate $candidates {
+        lassign $candidate arrival net distance
+        list [expr {abs($arrival + $buffer_delay + $distance * $sram_clock_wire_delay - $target)}] $net $arrival $distance
+      }]]
+      lassign [lindex $ranked 0] cost net net_arrival distance
+      if {$cell eq ""} {
+        $clock_pin connect $net
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set cell [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin_name] -location $location \
+          -buffer_name [$sram getName]_clock_delay -net_name [$sram getName]_clock_delay]
+      } else {
+        set input [[sta::sta_to_db_inst $cell] findITerm A]
+        $input disconnect
+        $input connect $net
+      }
+      estimate_parasitics -placement
+      set buffer_delay [expr {[clock_arrival $pin_name slow] - $net_arrival - $distance * $sram_clock_wire_delay}]
+    }
+    set_dont_touch $cell
+    estimate_parasitics -placement
+    puts [format "SRAM CLOCK: %s at %.1f ps, %.1f ps ahead of its %d writers (mean %.1f) at the slow corner, %.1f at the fast, from %s" \
+      [$sram getName] [clock_arrival $pin_name slow] [expr {$writer_arrival - [clock_arrival $pin_name slow]}] [llength $writers] \
+      $writer_arrival [expr {[tcl::mathop::+ {*}[lmap pin $writers { clock_arrival $pin fast }]] / double([llength $writers]) - [clock_arrival $pin_name fast]}] [$net getName]]
+  }
+}
+
 # Port budgets now count from the tree's mean arrival.
 read_constraints
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin 10
-# Where the settings name delay cells, hold repair may use them, so that one cell does the work of a
-# chain of buffers. The kit's hold buffers are barred for layout with the other cells below one drive.
-if {[info exists hold_delay_cells]} { unset_dont_use [get_lib_cells $hold_delay_cells] }
-repair_timing -hold -hold_margin 10
-if {[info exists hold_delay_cells]} { set_dont_use [get_lib_cells $hold_delay_cells] }
+repair_timing -setup -setup_margin [dict get $setup_margins cts]
+record_hold_ends [dict get $hold_margins cts]
+repair_hold [dict get $hold_margins cts] [dict get $setup_margins cts]
+report_hold_classes $build_dir/reports/cts_hold_classes.txt
 detailed_placement
 check_placement -verbose
 

@@ -64,9 +64,23 @@ set partition_clock_pin clk_core
 set clock_delay_cell BUFx4_ASAP7_75t_R
 
 # The PHY and sideband inputs have no minimum delay against the mean clock arrival, and the early and
-# late derates on about 450 ps of clock tree take 45 ps of hold from each of their 1,187 paths. Hold
-# repair may use the kit's delay cells, which do the work of about two buffers each.
+# late derates on about 500 ps of clock tree take up to 54 ps of hold from each of their 1,188 paths at
+# the slow corner. Their port buffers are the kit's largest delay cell, which serves as the buffer and
+# as most of the hold delay. A boundary register clocked 55 ps early on its own branch met these ends
+# too, but passed the same need on to its hops into the lane stations and its scan hops (1,517 hold
+# cells against 546).
+set port_delay_cells {phy_rx_* HB4xp67_ASAP7_75t_R sb_rx_data* HB4xp67_ASAP7_75t_R}
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+
+# repair margins (ps) by stage
+# Setup repair at the tree and global route keeps the stock margin of 10 ps, since a margin of 45 there
+# took 1,400 more repair cells (86 um2) on paths that the routed stage found met anyway. On the routed
+# wires it aims at sign-off's floor of +40 ps with 5 ps to spare. Hold repair pads only the ends that miss
+# its margin, and the routed stage read hold within 0.1 ps of sign-off in release 1.2 (+3.7 against
+# +3.6), so the last margins are sign-off's floor of +3 plus 1.
+set setup_margins {cts 10 global_route 10 route 45}
+set hold_margins {cts 5 global_route 4 route 4}
+set hold_pads_misses_only 1
 
 # scan: the spine's own chains; the divider's flop drives a clock and stays out of them
 set scan_chains 8
@@ -76,11 +90,8 @@ set scan_exclude {u_clock_reset_control.u_clock_divider.u_register}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
-# Hold repair on the routes pads only the ends that miss, so the PHY lanes, which meet hold narrowly
-# after the tree, take no further delay cells.
-set hold_pads_misses_only 1
-# The shift mode's hold ECO pads to this margin (ps). It times as sign-off does, and the margin covers
-# what is left between the two.
-set eco_hold_margin 1
+# The shift mode's hold ECO pads to this margin (ps). It times as sign-off does, and the margin is
+# sign-off's floor of +3 plus 1.
+set eco_hold_margin 4
 set supply_pin_layer M9
 set bump_pitch 40.0

@@ -41,11 +41,7 @@ puts [format "ECO HOLD before: shift hold %.1f ps (fast)" [worst_slack_ps min]]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/reports/eco_hold_before.txt
 
 if {[worst_slack_ps min] < $eco_hold_margin} {
-  set ::hold_options {}
-  if {[info exists ::hold_pads_misses_only] && $::hold_pads_misses_only} { run_hook hold_options }
-  if {[info exists ::hold_delay_cells]} { unset_dont_use [get_lib_cells $::hold_delay_cells] }
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$::hold_options
-  if {[info exists ::hold_delay_cells]} { set_dont_use [get_lib_cells $::hold_delay_cells] }
+  repair_hold $eco_hold_margin
   puts [format "ECO HOLD repaired: shift hold %.1f ps (fast, new nets estimated)" [worst_slack_ps min]]
 
   detailed_placement
