@@ -175,6 +175,7 @@ def main():
     parser.add_argument("layout", help="final DEF of the level")
     parser.add_argument("--partition", nargs=3, action="append", default=[], metavar=("MASTER", "NETLIST", "DEF"),
                         help="a partition that the level places, with its own netlist and layout")
+    parser.add_argument("--max-hold-cells", type=int, help="ceiling on the hold repair cells of the level, whole die")
     arguments = parser.parse_args()
 
     masters = {master for master, _, _ in arguments.partition}
@@ -208,6 +209,12 @@ def main():
         title += ", with %s" % ", ".join("%d copies of %s" % (copies, master) for master, copies in copies_of.items())
     print(title)
     print("\n".join(table(columns)))
+    if arguments.max_hold_cells is not None:
+        hold = level["categories"][HOLD]
+        ok = hold <= arguments.max_hold_cells
+        print("%s hold repair cells of %s: %s, at most %s" % (
+            "PASS" if ok else "FAIL", columns[-1][0], format(hold, ","), format(arguments.max_hold_cells, ",")))
+        return 0 if ok else 1
     return 0
 
 

@@ -1,11 +1,9 @@
 #!/usr/bin/env python3
 """Utilization of a placed partition: cell and macro area over the core, from its DEF."""
 
-# The specification's target is 52%. The floorplan sizes the core for it with the expected growth from
-# placement, and the clock tree and repair add cells later, so we pass a layout whose utilization is at
-# most the target plus 2 points (54%). A lower figure passes here, because the outline is held by its own
-# goal. Fill and decap cells are left out, while tap cells and SRAMs count, over the bounding box of the
-# rows as OpenROAD takes the core.
+# The specification's target is 52%, and the routed partition must not exceed it. A lower figure passes
+# here, because the outline is held by its own goal. Fill and decap cells are left out, while tap cells
+# and SRAMs count, over the bounding box of the rows as OpenROAD takes the core.
 
 import argparse
 import sys
@@ -15,7 +13,6 @@ sys.dont_write_bytecode = True
 import layout_reader  # noqa: E402
 
 TARGET = 0.52
-TOLERANCE = 0.02
 
 
 def main():
@@ -43,10 +40,10 @@ def main():
     x0, y0, x1, y1 = layout.core(sizes)
     core_area = (x1 - x0) * (y1 - y0)
     utilization = (cell_area + macro_area) / core_area
-    ok = utilization <= TARGET + TOLERANCE
-    print("%s utilization of %s %.1f%% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), at most %.0f%% + %.0f points" % (
+    ok = round(100 * utilization, 1) <= 100 * TARGET
+    print("%s utilization of %s %.1f%% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), at most %.1f%%" % (
         "PASS" if ok else "FAIL", layout.design, 100 * utilization, cell_area, macro_area, x1 - x0, y1 - y0,
-        100 * TARGET, 100 * TOLERANCE))
+        100 * TARGET))
     return 0 if ok else 1
 
 

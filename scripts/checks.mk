@@ -68,6 +68,8 @@ layout-targets-selftest:
 	exit $$failed
 
 # Cell counts
+# Hold repair on the whole die is held to a ceiling of our own: 8,500 cells, half of release 1.2's 17,150.
+MAX_HOLD_CELLS ?= 8500
 # Each level's synthesized and placed cells by category, into its reports folder. The top's report adds
 # the partition's column and the whole die.
 cell_count = mkdir -p $(BUILD)/$(1)/reports; \
@@ -77,14 +79,17 @@ cell_count = mkdir -p $(BUILD)/$(1)/reports; \
 cell-count:
 	@status=0; \
 	( $(call cell_count,rx_module,) ) || status=1; \
-	( $(call cell_count,d2drx,--partition rx_module $(BUILD)/rx_module/synth.v $(BUILD)/rx_module/final.def) ) || status=1; \
+	( $(call cell_count,d2drx,--partition rx_module $(BUILD)/rx_module/synth.v $(BUILD)/rx_module/final.def --max-hold-cells $(MAX_HOLD_CELLS)) ) || status=1; \
 	exit $$status
 
-# A layout instance renamed to a prefix that no stage gives must stop the count.
+# A layout instance renamed to a prefix that no stage gives must stop the count, and a partition whose
+# port buffers and repair cells are renamed as hold repair must break the ceiling on hold cells.
 cell-count-selftest:
 	@mkdir -p $(SELFTEST); failed=0; \
 	sed -E '0,/^( *)- hold([0-9]+) /s//\1- detour\2 /' $(BUILD)/rx_module/final.def > $(SELFTEST)/rx_module_cell_count.def || exit 1; \
 	$(call expect_fail,python3 scripts/cell_count.py $(BUILD)/rx_module/synth.v $(SELFTEST)/rx_module_cell_count.def,$(SELFTEST)/cell_count.log,^FAIL cell count .*: detour[0-9]* .*: no category,cell count fails on an instance named by no stage); \
+	sed -E 's/^( *)- (load_slew|max_length|rebuffer|remap|input|output)([0-9]+) /\1- hold9\3 /' $(BUILD)/rx_module/final.def > $(SELFTEST)/rx_module_hold_cells.def || exit 1; \
+	$(call expect_fail,python3 scripts/cell_count.py $(BUILD)/d2drx/synth.v $(BUILD)/d2drx/final.def --partition rx_module $(BUILD)/rx_module/synth.v $(SELFTEST)/rx_module_hold_cells.def --max-hold-cells $(MAX_HOLD_CELLS),$(SELFTEST)/hold_cells.log,^FAIL hold repair cells of whole die,hold cell ceiling fails with the partition's port buffers and repair cells counted as hold cells); \
 	exit $$failed
 
 # Flat timing of both levels
