@@ -70,11 +70,42 @@ proc set_layout_dont_use {} {
 # Hold repair takes the options that the settings ask for, and keeps the stage's setup margin. Where they
 # name the kit's delay cells, which layout otherwise bars with the other cells below one drive, repair may
 # use them, so that one cell does the work of a chain of buffers.
+#
+# The port buffers keep their cells, and the nets from output buffers to their ports take no new cell.
+# Repair had made port buffers into delay cells. On 360 of the partition's payload outputs their delay
+# into the constraints' 10 fF load was far more than into the short wire to a station at the top, so the
+# outputs met their hold budget alone and missed it by 17 ps in flat timing. On a configuration input
+# a delay cell drove 13 fF of wire at 290 ps of slew and left 35.6 ps of setup. The nets into the register
+# pins that the settings name as hold_kept_inputs take no new cell either.
 proc repair_hold {margin {setup_margin 0}} {
   set ::hold_options {}
   if {[info exists ::hold_pads_misses_only] && $::hold_pads_misses_only} { run_hook hold_options }
   if {[info exists ::hold_delay_cells]} { unset_dont_use [get_lib_cells $::hold_delay_cells] }
+  set kept {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(input|output)\d+$} [$inst getName]] || [$inst isDoNotTouch]} continue
+      $inst setDoNotTouch 1
+      lappend kept $inst
+      if {[$bterm getIoType] eq "OUTPUT" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept $net
+      }
+    }
+  }
+  if {[info exists ::hold_kept_inputs]} {
+    foreach pin [get_pins -quiet $::hold_kept_inputs] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch]} continue
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
   repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$::hold_options
+  foreach object $kept { $object setDoNotTouch 0 }
   if {[info exists ::hold_delay_cells]} { set_dont_use [get_lib_cells $::hold_delay_cells] }
 }
 

@@ -276,6 +276,46 @@ if {[info exists sram_clock_lead]} {
   }
 }
 
+# Output registers clocked late
+# Where the settings name output ports, the registers that launch into them get clock buffers of their
+# own behind their leaf, so that their outputs hold past the budget's edge without delay cells in the data
+# path.
+if {[info exists late_output_ports]} {
+  set registers {}
+  foreach start [get_fanin -to [get_ports $late_output_ports] -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $start]
+    if {[llength $cell] && [string match SDFH* [get_property $cell ref_name]]} { dict set registers [get_full_name $cell] 1 }
+  }
+  set clock_pins [lmap name [dict keys $registers] { string cat $name /CLK }]
+  if {![llength $clock_pins]} { error "no register launches into $late_output_ports" }
+  proc mean_arrival {pins corner} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin $corner }]] / double([llength $pins])}
+  }
+  set before [list [mean_arrival $clock_pins slow] [mean_arrival $clock_pins fast]]
+  set leaves [dict create]
+  foreach pin $clock_pins { dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin }
+  set count 0
+  dict for {net pins} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+    }
+    for {set index 0} {$index < $late_output_buffers} {incr index} {
+      set cell [insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $pins] -location [list $x $y] \
+        -buffer_name output_clock_delay -net_name output_clock_delay]
+      set_dont_touch $cell
+      incr count
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "LATE OUTPUT REGISTERS: %d registers on %d leaves behind %d clock buffers, %.1f ps later at the slow corner, %.1f at the fast" \
+    [llength $clock_pins] [dict size $leaves] $count [expr {[mean_arrival $clock_pins slow] - [lindex $before 0]}] \
+    [expr {[mean_arrival $clock_pins fast] - [lindex $before 1]}]]
+}
+
 # Port budgets now count from the tree's mean arrival.
 read_constraints
 estimate_parasitics -placement

@@ -76,11 +76,16 @@ set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP
 # Setup repair at the tree and global route keeps the stock margin of 10 ps, since a margin of 45 there
 # took 1,400 more repair cells (86 um2) on paths that the routed stage found met anyway. On the routed
 # wires it aims at sign-off's floor of +40 ps with 5 ps to spare. Hold repair pads only the ends that miss
-# its margin, and the routed stage read hold within 0.1 ps of sign-off in release 1.2 (+3.7 against
-# +3.6), so the last margins are sign-off's floor of +3 plus 1.
+# its margin. Flat timing read the PHY lanes' hold 4.6 ps worse than the routed stage (-0.4 against +4.2)
+# in a build with margins of 4, so the margins are flat timing's floor of +1 plus 6.
 set setup_margins {cts 10 global_route 10 route 45}
-set hold_margins {cts 5 global_route 4 route 4}
+set hold_margins {cts 7 global_route 7 route 7}
 set hold_pads_misses_only 1
+# The register bridge's capture registers take the partitions' register bus responses with only the
+# spine's share of their budget, and the register clock's requests on the same gates. A delay cell for the
+# requests' hold on a bridge register's own input left a response path 2 ps short of its share, so the
+# hold delay goes onto the requests' own branch.
+set hold_kept_inputs {u_register_port.u_bridge.*/D}
 
 # scan: the spine's own chains; the divider's flop drives a clock and stays out of them
 set scan_chains 8
@@ -90,8 +95,8 @@ set scan_exclude {u_clock_reset_control.u_clock_divider.u_register}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
-# The shift mode's hold ECO pads to this margin (ps). It times as sign-off does, and the margin is
-# sign-off's floor of +3 plus 1.
-set eco_hold_margin 4
+# The shift mode's hold ECO pads to this margin (ps). It times as sign-off does, and the margin is the
+# same as the routed stage's, for flat timing's sake.
+set eco_hold_margin 7
 set supply_pin_layer M9
 set bump_pitch 40.0

@@ -37,6 +37,15 @@ set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_clock_buffer_delay 30
 set sram_clock_wire_delay 0.3
 
+# The registers that launch into the payload and control outputs are clocked two clock buffers late
+# (about 77 ps at the slow corner and 39 at the fast), so that their outputs hold past the budget's edge
+# without delay cells in the data path. Flat timing splits the output budgets against the late arrival
+# of the partition's reference register, where the outputs held about 32 ps less than the partition's
+# own timing showed, and delay cells for that took 680 more hold cells and 56 um2 more cell area.
+set late_output_ports {payload_* align_done align_fail* repair_applied lane_grade* spare_candidate* window_end bus_ready bus_rvalid bus_rdata* bus_error bus_repoch}
+set late_output_buffers 2
+set clock_delay_cell BUFx4_ASAP7_75t_R
+
 # repair margins (ps) by stage
 # Setup repair aims at sign-off's floor of +40 ps at every stage. The routed stage's extraction read the
 # worst path 9 ps worse than sign-off in release 1.2 (+42.5 against +51.8), so the floor needs no more.
