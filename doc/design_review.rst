@@ -583,3 +583,98 @@ RTL, with a small testbench of the sequencer alone, found the rest below.
        the cycle in which module 1's alignment is issued, the phase is kept and module 0 runs again. On
        the sequencer of the fix of row 43 the case fails there (module 1 runs with the port aligned bit
        clear and module 0 trains for ever).
+
+Review of the hold repair at its causes
+---------------------------------------
+
+Release 1.2 padded 17,150 hold cells on the whole die. The change classes every hold end before the
+tree stage's repair and fixes the classes where they arise: each SRAM gets a clock buffer of its own
+ahead of its writers, the partition may use the kit's delay cells, repair pads only the ends that miss
+its margin and keeps the stage's setup margin, each stage's margins follow the measured correlation to
+sign-off, and the spine's PHY and sideband receive port buffers are delay cells. It was read before the
+release rebuild against the requirements, the specification and a first build of the change, whose
+figures are the "first build" below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 46
+     - The first build met the partition's hold floor by 0.04 ps at sign-off (+5.04 ps, ``lane_data[122]``
+       to ``lane_words[122]``, fast corner). The routed stage had read the same path at +7.28 ps, 2.2 ps
+       better than sign-off and not the 0.8 ps that the margin of 6 assumed, because each session picks
+       its own reference register for the port budgets. The shift-mode ECO did not see the path either.
+       The spine's thinnest end in release 1.2 was a port path too (``phy_rx_ready[0]``).
+     - serious
+     - The partition's margins are 8 ps at every stage and in the ECO, sign-off's floor of +5 plus the
+       2.2 ps measured. The spine's ``phy_rx_ready`` port buffers are delay cells like the lanes'.
+     - ``signoff run --only slack`` on the rebuild: partition hold +7.38 ps (``lane_words[126]``, fast);
+       the record run of release 1.3
+   * - 47
+     - The committed record holds release 1.2's figures (partition setup +51.8 ps, cell area 4,879.9 um2),
+       which the new layouts miss by more than the record's tolerance, and the partition's area goal of
+       4,700 um2 cannot pass against a recorded 4,879.9 um2.
+     - serious
+     - The release rebuild is recorded with ``--record`` on a clean checkout first, and its record is
+       committed before the release run.
+     - the record run and the release run of release 1.3
+   * - 48
+     - Hold repair passed no setup margin. At the spine's global-route stage a delay cell went onto
+       ``u_control_station_1.align_fail_out[11]`` to ``u_sparing_sequencer.repair_module[0]`` and left
+       its setup at +2.1 ps, below sign-off's floor of +40, and no setup repair followed the last hold
+       repair of the stage.
+     - minor
+     - Hold repair keeps the stage's setup margin at the tree, at global route and on the routed wires.
+     - routed stage setup of the rebuild (+88.3 ps partition, +50.3 ps spine); the record run
+   * - 49
+     - The partition's timing views changed what the top sees: their insertion delay fell by 8 ps (slow)
+       and 10 ps (fast) while the registers' mean arrival rose by 2 to 3 ps, 360 payload outputs now end
+       in delay cells, and the spine was synthesized again from the new views (19,304 cells against
+       19,860) with no change of RTL, so the specification's cell table no longer held.
+     - minor
+     - Flat timing, the budget check, equivalence and gate-level simulation of the spine run in the
+       whole sign-off, and the specification's cell table takes the new counts.
+     - the record run of release 1.3 (flat timing, budget check, equiv, gatesim); *Specification* (Cell
+       counts)
+   * - 50
+     - The class tables before and after were not alike: release 1.2 counted ends under 10 ps and the
+       new spine under 5 ps, and the spine's 1,188 delay-cell port buffers count as port buffers, so its
+       hold count leaves out most of its hold delay.
+     - minor
+     - The run record compares failing ends, worst and total slack, which no margin moves, and states the
+       delay-cell port buffers beside the hold count.
+     - the run record of release 1.3
+   * - 51
+     - Found in the builds after the review: hold repair made port buffers into delay cells. On 360 of
+       the partition's payload outputs an HB1 or HB2 drove the constraints' 10 fF, a far larger load
+       than the short wire to a station, so the outputs met their budget alone and flat timing's split
+       read the partition side at -17.3 ps (fast). On ``cfg_window_exp[2]`` an HB1 drove 13 fF of wire
+       at 290 ps of slew and left 35.6 ps of setup at the partition's sign-off.
+     - serious
+     - Hold repair keeps every port buffer's cell and adds no cell between an output buffer and its
+       port, at both levels.
+     - ``signoff run --only slack`` on the rebuild (partition setup +101.6 ps); the budget check of the
+       whole run
+   * - 52
+     - With the port buffers kept, flat timing's split still read the payload's partition side about
+       32 ps worse than the partition's own timing of the same budget, because it takes the reference
+       register's late arrival. Delay cells in the data path to cover it put the partition at
+       4,724 um2 and 52.2% with 8,794 hold cells on the die, over three of the job's figures.
+     - serious
+     - The 538 registers that launch into the payload and control outputs are clocked two clock
+       buffers late, and listed under ``[[timing.offset]]`` in the partition's sign-off configuration.
+     - the budget check (partition side of the payload hold +7.3 ps, fast); ``signoff run --only clocks``
+       with the listing (10 of 10)
+   * - 53
+     - A delay cell for the hold of a ``clk_reg`` request at a register bridge input sat on the gates that
+       also carry the partitions' register bus responses, and left ``bus_ready`` of ``u_module_0``
+       2.0 ps short of the spine's share of its budget (slow corner).
+     - minor
+     - The bridge registers' inputs take no new cell, so the requests' hold delay goes on their own
+       branch.
+     - the budget check of the whole run

@@ -60,3 +60,12 @@ input_pct = [0, 60]
 output_pct = [0, 55]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# output registers clocked two clock buffers after the mean, as flow/rx_module.tcl sets them
+[[timing.offset]]
+name = ["u_flit_crc.payload_data*", "u_flit_crc.payload_valid*", "u_flit_crc.payload_error*",
+  "u_lane_classifier.lane_grade*", "u_lane_classifier.spare_candidate*", "u_lane_deskew.align_done*",
+  "u_lane_deskew.align_fail*", "u_module_registers.bus_rdata*", "u_module_registers.bus_error*",
+  "u_module_registers.bus_ready*", "u_module_registers.bus_repoch*", "u_module_registers.bus_rvalid*",
+  "u_error_counters.end_2*", "u_repair_mux.repair_applied*"]
+reason = "the registers that launch into the payload and control outputs are clocked about 77 ps (slow) and 39 ps (fast) after the mean, so that the outputs hold past the station's capture without delay cells, whose delay into the budget's 10 fF load is more than into the short wire at the top"
