@@ -320,3 +320,53 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 19,856 cells synthesized
      - ``2026-12-24-release-1.2.rst``
+   * - hold classes: release 1.2 rerun to the tree stage with the class report
+     - rx_module, d2drx
+     - cts
+     - +33.6, +1.9
+     - 0
+     - +10.0, +10.1
+     - 
+     - 
+     - 3,347 and 1,978 hold cells at the tree
+     - ``2026-12-24-hold-recovery.rst``
+   * - trial: PHY boundary register 55 ps early on its own branch
+     - d2drx
+     - route
+     - +19.6
+     - 0
+     - +5.7
+     - 
+     - 
+     - 1,475 hold cells (546 with delay-cell port buffers)
+     - ``2026-12-24-hold-recovery.rst``
+   * - trial: partition outputs padded 28 ps past budget in the data path
+     - rx_module
+     - route
+     - +46.3
+     - 0
+     - +4.8
+     - 
+     - 
+     - 4,723.7 um2, 52.2%, 8,794 hold cells on the die
+     - ``2026-12-24-hold-recovery.rst``
+   * - hold recovery, working build of 58e3002 (``make signoff``)
+     - rx_module
+     - route, eco, final
+     - +85.9 (sign-off +101.6)
+     - 0
+     - +8.1 (sign-off +8.2)
+     - 1 edge
+     - 0
+     - 4,668.0 um2, 51.7%, 1,382 hold cells
+     - ``2026-12-24-hold-recovery.rst``
+   * - hold recovery, working build of 58e3002 (``make signoff``)
+     - d2drx
+     - route, eco, final
+     - +45.9 (sign-off +53.9)
+     - 0
+     - +7.4 (sign-off +6.3)
+     - 1 edge
+     - 0
+     - 4,352.0 um2, 790 hold cells
+     - ``2026-12-24-hold-recovery.rst``
