@@ -93,18 +93,19 @@ copy's clock pin counts to the spine side, because the partition's sign-off star
 .. include:: bus_tables.inc
 
 Every bus meets setup and hold flat, in both modes and at both corners, and both sides of every
-partition budget are positive everywhere. The worst functional setup is +44.0 ps, from the control
-station to the sequencer (module 2), where a module's failed lanes reach the spared start map and
-``REPAIR_STATUS``, and the fabric output register to the north pins keeps +52.3 ps. Hold is tightest at
-the PHY boundary register (+3.4 ps at the fast corner, +1.2 ps in the shift mode, on ``phy_rx_ready``
-of module 0) and inside the partitions (+5.9 ps).
+partition budget are positive everywhere. The worst functional setup of a bus is +55.8 ps, from the
+fabric output register to the north pins, and the control station to the sequencer keeps +57.8 ps.
+The worst of the whole flat design is +9.8 ps, on the core reset synchronizer's path to ``fab_valid[3]``,
+which flat timing counts against a reference register near the mean of every register, the partitions'
+included (*Constraints*, Repair margins). Hold is tightest at the PHY boundary register (+2.0 ps at the
+fast corner, +1.5 ps in the shift mode, on ``phy_rx_data[1050]``), and the thinnest budget side is the
+payload's hold on the spine side, +1.4 ps at the slow corner (module 1).
 
-The station table shows every station register within 8 um of its pin, so the lane station's hop into
-the partition takes 7.2 mm of wire in all and keeps 487.6 ps of setup. The far pair's 250 um lie in
-the hop from the PHY boundary register to the lane station, which runs mostly on M3, M5 and M7, takes
-about one repeater per bit (3,458 nets for 1,156 bits) and keeps 246.6 ps of setup at the slow corner
-(module 3). Each partition's registers are clocked 6.5 to 12.5 ps before its stations' mean at the
-slow corner.
+The station table gives each station register's distance to its pin. The lane station's hop into the
+partition takes 7.28 mm of wire in all and keeps 466.0 ps of setup. The far pair's 250 um lie in the
+hop from the PHY boundary register to the lane station, which runs mostly on M3, M5 and M7, takes about
+three nets per bit (3,480 nets for 1,156 bits) and keeps 214.4 ps of setup at the slow corner (module 3).
+Each partition's registers are clocked 0.3 to 5.9 ps before its stations' mean at the slow corner.
 
 In release 1.0 the far pair's stations sat in the near pair's half of the die, and the spine overran
 the lane budget by 88.5 ps. The status and register bus outputs went from a spine side of +34.4 ps to

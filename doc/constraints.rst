@@ -132,3 +132,40 @@ half the period left the spine side 501.7 ps short. At 75% the partition keeps 1
 top gives the scan pins a tenth of the period, so the partition keeps half. Layout leaves ``scan_en``
 free and gives the scan inputs a tenth of the period, so the shift paths get their hold repair at the
 functional clock.
+
+Repair margins
+--------------
+
+Layout repairs setup and hold against margins that sit above sign-off's floors, and each stage takes
+the gap that it was measured to read better than the next judge. Hold repair pads only the ends that
+miss its margin, keeps the stage's setup margin, and leaves port buffers, the nets from output buffers
+to their ports and the register bridge's inputs alone (*Design review* rows 48, 51 and 53).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup (tree / global route / route)
+     - hold (every stage and the shift-mode ECO)
+     - reason
+   * - ``rx_module``
+     - 45 / 45 / 40 ps
+     - 8 ps
+     - Setup aims at sign-off's floor of +40 ps, and the routed stage read the worst path 9 ps worse
+       than sign-off in release 1.2. Hold takes the floor of +5 ps plus the 2.2 ps by which the routed
+       stage read an input port's path better than sign-off, since each session picks its own
+       reference register for the port budgets.
+   * - ``d2drx``
+     - 10 / 10 / 45 ps
+     - 7 ps
+     - A 45 ps setup margin before routing took about 1,400 more cells on paths that the routed stage
+       met anyway. Flat timing read the PHY lanes' hold 4.6 ps worse than the routed stage, and its
+       floor is +1 ps.
+
+The margins do not cover the budget split for the partition's outputs. Flat timing splits the output
+hold budgets against the late arrival of the partition's reference register, and there the outputs
+held about 32 ps less than the partition's own timing of the same budget shows. The 538 registers that
+launch into the payload and control outputs are therefore clocked two clock buffers late (about 77 ps
+at the slow corner and 39 ps at the fast), which sign-off's clock check allows for them as listed
+offsets. In the spine the PHY and sideband receive inputs, whose hold needs 40 to 54 ps against the
+input budgets' minimum of 0, take the kit's largest delay cell as their port buffer.

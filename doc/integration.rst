@@ -128,7 +128,10 @@ of wire, and its assertion reaches ``sb_rx_ready`` and every ``fab_valid`` bit w
 The partition ``rx_module`` has budgets of its own, which the spine keeps at every copy, in both modes
 and at both corners (*Spine bus plan*, section *Flat slack*, and ``make bus-tables``, which fails on a
 negative side). A team that places ``rx_module`` elsewhere must keep them too. They count from the
-partition's own mean clock arrival.
+partition's own mean clock arrival. The registers behind the payload and status outputs are clocked
+about 77 ps (slow corner) and 39 ps (fast) after that mean, so the outputs change well after the budget's
+minimum, and the SRAMs are clocked 14 to 23 ps ahead of the registers that write into them. The timing
+views carry both, so a top built on the views sees the outputs' later clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +144,7 @@ partition's own mean clock arrival.
      -
    * - ``payload_*``
      -
-     - 40% / -35 ps
+     - 40% / -52 ps
    * - ``align_*``, ``flit_*``, ``repair_*``, ``bus_*``, ``rst_n``
      - 60% / 0
      -
@@ -150,7 +153,7 @@ partition's own mean clock arrival.
      -
    * - status and register bus
      -
-     - 55% / -25 ps
+     - 55% / -40 ps
    * - ``scan_*``
      - 50% (func), 75% (shift) / 0
      - the same

@@ -45,15 +45,18 @@ Cell counts
 The requirements plan about 110,000 cells and eight SRAMs as placed, which the limits share as about
 24,000 cells for each partition and about 14,000 for the spine. ``DESKEW_DEPTH`` was set to 7 at the
 first synthesis to bring the partition nearest its share, and it stays there. The synthesized netlists
-come to 114,272 cells for the whole die, and the layout adds the cells that the plan did not count:
-hold buffers above all (3,769 in each partition, many of them on the SRAMs' inputs), repair and port
-buffers, and the clock trees. The spine grew by about 3,600 synthesized cells with the link-up
-measurement and the sparing rules (*Sideband protocol*, Training). In release 1.1 the far pair's lanes
-run the spine's length between the PHY boundary register and their stations, which added about 1,200
-repeaters to the spine, while its hold repair fell by about 650 cells, and each partition's hold repair
-grew by about 90 cells with the new hold minimums at its outputs. The sequencer fixes after release
-1.1 (*Design review* rows 38 to 45) added about 230 synthesized cells to the spine. We therefore plan on about 29,300
-placed cells for each partition, 28,000 for the spine and 145,000 for the whole die, with the eight SRAMs. The partition's outline does not move, since it was sized from cell area at 52% utilization.
+come to 113,934 cells for the whole die, and the layout adds the cells that the plan did not count:
+repair and port buffers, hold cells and the clock trees. The spine grew by about 3,600 synthesized cells
+with the link-up measurement and the sparing rules (*Sideband protocol*, Training). In release 1.1 the far
+pair's lanes run the spine's length between the PHY boundary register and their stations, which added
+about 1,200 repeaters to the spine. The sequencer fixes after release 1.1 (*Design review* rows 38 to 45)
+added about 230 synthesized cells to the spine. Release 1.2 still padded 17,150 hold cells, 3,769 in each
+partition, many of them on the SRAMs' inputs. With hold repair at its causes (SRAMs clocked ahead of
+their writers, late output registers, delay-cell port buffers on the PHY lanes, repair of the ends that
+miss only) the die has 6,318. The spine's synthesized count moves by a few hundred cells when the
+partition's timing views change, with no change of RTL. We therefore plan on about 27,100 placed cells
+for each partition, 26,500 for the spine and 135,000 for the whole die, with the eight SRAMs. The
+partition's outline does not move, since it was sized from cell area at 52% utilization.
 
 The counts come from ``make cell-count`` on the final layouts. A synthesized cell keeps its name
 through the layout, and every stage names the cells it adds, so each placed cell falls in exactly one
@@ -73,48 +76,48 @@ logic function and are left out of the placed count.
      - about 110,000
    * - after synthesis
      - 23,604
-     - 19,856
-     - 114,272
+     - 19,518
+     - 113,934
    * - synthesized cells kept in the layout
-     - 23,454
-     - 19,572
-     - 113,388
+     - 23,335
+     - 19,372
+     - 112,712
    * - scan-out buffers
-     - 6
+     - 5
      - 8
-     - 32
+     - 28
    * - port buffers
      - 933
      - 2,285
      - 6,017
    * - design and timing repair
-     - 770
-     - 3,708
-     - 6,788
+     - 937
+     - 3,672
+     - 7,420
    * - clock tree
-     - 397
-     - 571
-     - 2,159
+     - 467
+     - 378
+     - 2,246
    * - hold repair
-     - 3,769
-     - 2,074
-     - 17,150
+     - 1,382
+     - 790
+     - 6,318
    * - placed
-     - 29,329
-     - 28,218
-     - 145,534
+     - 27,059
+     - 26,505
+     - 134,741
    * - tap and end cells
      - 1,607
      - 3,152
      - 9,580
    * - placed with taps and SRAMs
-     - 30,938 (2 SRAMs)
-     - 31,374
-     - 155,122 (8 SRAMs)
+     - 28,668 (2 SRAMs)
+     - 29,661
+     - 144,329 (8 SRAMs)
    * - fill and decap
-     - 36,055
-     - 66,331
-     - 210,551
+     - 38,165
+     - 66,569
+     - 219,229
 
 Partition pipeline
 ------------------
@@ -303,6 +306,14 @@ partition's mean register arrival, its pin's arrival plus the insertion delay of
 within half a buffer (about 18 ps at the slow corner) of the mean of its own stations, because those
 registers launch and capture at its pins. ``clk_reg`` starts one divider delay
 after ``clk_core``, so the paths from ``clk_core`` to ``clk_reg`` need hold margin.
+
+Inside the partition two groups of sinks are clocked apart from the tree's balanced arrival on purpose.
+Each SRAM has a clock buffer of its own on the tree net that clocks it closest to 40 ps ahead of the
+registers that write into it (14 to 23 ps ahead at the slow corner as built), because its inputs need
+50 ps of hold. The 538 registers behind the payload and status outputs sit behind two clock buffers of
+their own on each leaf, about 77 ps (slow) and 39 ps (fast) after the mean, so that the outputs hold
+past their budgets without delay cells in the data path. *Constraints* (Repair margins) gives the
+reasons.
 
 Resets
 ------

@@ -7,16 +7,17 @@ lane grades, trades repair and retrain requests with the far die over a sideband
 54-byte payloads per cycle on an 864-bit fabric stream. The top level `d2drx` is the spine; it places
 four copies of the hardened partition `rx_module`.
 
-![d2drx routed, cells coloured by unit: lane stations cyan, payload stations red and control stations purple in columns beside each partition's pin band, the PHY boundary register blue at the south edge (release 1.2 run, 2026-12-24)](runs/2026-12-24-release-1.2-top.png)
+![d2drx routed, cells coloured by unit: lane stations cyan, payload stations red and control stations purple in columns beside each partition's pin band, the PHY boundary register blue at the south edge (whole run of commit 84ee790, 2026-12-24)](runs/2026-12-24-hold-recovery-top.png)
 
-Release 1.2 is commit 3eb1791 (tag `release-1.2`). It adds bench cases for the link-up cases that no
-run covered (*Design review* rows 17 to 27), and three sequencer fixes that those cases and their
-reviews led to (rows 38 to 45, `runs/2026-12-23-link-up-cases.rst`). Its `make signoff` with the
-release bars on a clean checkout gives SIGNOFF PASS for `rx_module` and for `d2drx`, and every own
-check, the budget check and the hand-off read-back pass (`runs/2026-12-24-release-1.2.rst`). The
-figures below come from that run and the record run before it. Release 1.1 (commit f4d9316) is
-described in `runs/2026-12-23-release-1.1.rst` and release 1.0 (commit 42011d4) in
-`runs/2026-12-23-release-1.0.rst`.
+Release 1.2 is commit 3eb1791 (tag `release-1.2`), signed off at both levels (`runs/2026-12-24-release-1.2.rst`).
+Main has since fixed hold repair at its causes, which release 1.2 left as its largest layout overhead
+(`runs/2026-12-24-hold-recovery.rst`): each SRAM is clocked ahead of its writers, the partition's output
+registers are clocked late, the PHY lanes' port buffers are delay cells, and repair pads only the ends
+that miss its margin. Hold cells on the die fell from 17,150 to 6,318 and the partition's utilization
+from 53.4% to 51.7%. The first whole run of that layout met the new area and power goals of both
+levels. It is not a release: no clean-checkout record and release runs have been made, and the items
+in `signoff/pending` and under Status below are still open. The figures below are from that run unless
+a row names release 1.2.
 
 ## Targets and results
 
@@ -25,19 +26,19 @@ estimates.
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
-| core clock | 1.125 GHz (888.9 ps) | rx_module setup +51.8 ps, hold +5.9 ps; d2drx setup +44.4 ps, hold +3.6 ps; both modes, every corner | `runs/signoff.csv` |
+| core clock | 1.125 GHz (888.9 ps) | rx_module setup +101.6 ps, hold +8.2 ps; d2drx setup +53.9 ps, hold +6.3 ps; both modes, every corner | `runs/signoff.csv` |
 | register clock | 562.5 MHz, divided and synchronous | generated in the spine, timed with clk_core | `constraints/d2drx_clocks.sdc` |
 | scan shift | 200 MHz, full scan | every chain shifts at both levels (8 per partition; 40 at the top, 32 of them through the partitions) | `make checks` |
 | throughput | 2,000 flits per 1,000 cycles | 2,000 (bench, `test=workload`) | `runs/signoff.csv` |
 | latency | at most 18 cycles, same for all modules | 13 cycles for every module in every run that checks it, on the RTL and both levels' final netlists | *Specification*, Latency |
-| cells as placed | about 110,000 and 8 SRAMs | 114,272 synthesized, 145,534 placed (whole die, see Cell counts) | `make cell-count` |
-| partition utilization | 52% | 53.4% routed (SRAMs and taps included) | `scripts/check_utilization.py` |
+| cells as placed | about 110,000 and 8 SRAMs | 113,934 synthesized, 134,741 placed, 6,318 of them hold repair (whole die, see Cell counts) | `make cell-count` |
+| partition utilization | 52% | 51.7% routed (SRAMs and taps included) | `scripts/check_utilization.py` |
 | channel between partitions | at most 12 um | 9.72 um | `scripts/check_channel.py` |
-| SLVT share | at most 32% of cells | 1.9% (rx_module), 3.5% (whole die) | `scripts/check_slvt_share.py` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.29%, top 1.69% from 49 bump sites per rail (estimates) | `runs/signoff.csv` |
-| power | none | rx_module 20.4 mW, d2drx 101.9 mW with four partitions (estimates) | `runs/signoff.csv` |
-| port budget for each partition | a budget each | six budget groups, both sides positive at every copy, in both modes and at both corners (worst 4.0 ps, payload hold on the partition side) | `make bus-tables`, *Spine bus plan* |
-| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +44.0 ps (slow), hold +3.4 ps (fast); shift hold +1.2 ps | `runs/2026-12-24-release-1.2.rst` |
+| SLVT share | at most 32% of cells | 3.0% (rx_module), 4.4% (whole die) | `scripts/check_slvt_share.py` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.50%, top 1.68% from 49 bump sites per rail (estimates) | `runs/signoff.csv` |
+| power | goals of 20.3 and 101.5 mW | rx_module 20.28 mW, d2drx 101.09 mW with four partitions (estimates) | `runs/signoff.csv` |
+| port budget for each partition | a budget each | six budget groups, both sides positive at every copy, in both modes and at both corners (worst 1.4 ps, payload hold on the spine side) | `make bus-tables`, *Spine bus plan* |
+| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +9.8 ps (slow, below this job's floor of +40 ps, see Status), hold +2.0 ps (fast); shift hold +1.5 ps | `runs/2026-12-24-hold-recovery.rst` |
 
 ## Cell counts
 
@@ -47,9 +48,9 @@ copies of the partition. `make cell-count` writes the breakdown by layout stage 
 
 | level | planned | synthesized | placed | placed with taps and SRAMs |
 | --- | --- | --- | --- | --- |
-| rx_module, each | about 24,000 | 23,604 | 29,329 | 30,938 |
-| d2drx, spine only | about 14,000 | 19,856 | 28,218 | 31,374 |
-| whole die | about 110,000 and 8 SRAMs | 114,272 | 145,534 | 155,122 (8 SRAMs) |
+| rx_module, each | about 24,000 | 23,604 | 27,059 | 28,668 |
+| d2drx, spine only | about 14,000 | 19,518 | 26,505 | 29,661 |
+| whole die | about 110,000 and 8 SRAMs | 113,934 | 134,741 | 144,329 (8 SRAMs) |
 
 ## RTL freeze and outline
 
@@ -73,18 +74,24 @@ spine width and the channel in `flow/d2drx.tcl`.
 
 ## Status
 
-`signoff/pending` is empty. The last whole runs of both levels, `make signoff` on clean checkouts of
-4c0d21f (`--record`) and of 3eb1791 (`--release`, release 1.2), gave:
+The last whole run, `make signoff` on the working build of the hold recovery (commit 58e3002, not a
+clean checkout), gave SIGNOFF FAIL at both levels on items that are no fault of the design
+(`runs/2026-12-24-hold-recovery.rst`): the partition's port-skew check on its late-clocked output
+registers, which commit 84ee790 lists under `[[timing.offset]]` (the clocks check then passes, 10 of 10),
+the four goal rows that were still pending though every goal is met, and the top's levels check, which
+follows the partition's verdict.
 
 | level | verdict | checks | coverage (lines, branches) | mutants (all, control) |
 | --- | --- | --- | --- | --- |
-| rx_module | SIGNOFF PASS | 28 pass (29 with the record check) | 99.8%, 97.7% | 27 of 30, 20 of 20 |
-| d2drx | SIGNOFF PASS | 29 pass (30 with the record check) | 98.7%, 95.7% | 28 of 30, 19 of 20 |
+| rx_module | SIGNOFF FAIL | 26 pass; clocks (now listed) and goals (stale rows) fail | 99.8%, 97.7% | 27 of 30, 20 of 20 |
+| d2drx | SIGNOFF FAIL | 27 pass; levels and goals (stale rows) fail | 98.7%, 95.7% | 28 of 30, 19 of 20 |
 
-The own checks pass on both builds: scan shift through every chain, SLVT share, utilization, channels,
-clock report, flat timing of both levels, the budget check with its self-test and the four-state reset
-check. Their figures equal those in `runs/signoff.csv`, which were recorded on byte-identical layouts
-from commit f99cdd4. CI (`make ci-all`) last passed at the landing of commit 4c0d21f.
+Every own check passed on that build: scan shift through every chain, SLVT share, utilization, channels,
+clock report, flat timing, the budget check with its self-test, the four-state reset check, the hold
+cell ceiling and the hand-off read-back. `signoff/pending` holds one row, `flat_setup_floor`: flat
+functional setup is +9.8 ps on one top port path against the floor of +40 ps that this job keeps, while
+the top's own sign-off reads +74.2 ps there. No clean-checkout record or release run of this layout has
+been made, so release 1.3 is not tagged. CI (`make ci-all`) last passed at the landing of commit 4c0d21f.
 
 Hand-off: `make handoff` (part of `make signoff`) writes the GDS, LEF, Liberty, netlists, SPEF,
 standalone constraints and reports of both levels to `build/handoff`, and reads each view back with the
@@ -137,13 +144,15 @@ Found by the tests and by reading:
   with and without the fault. Run on lane 0 of module 0 after lane 1 of module 3 (`0 7`), the same
   model finds 2,540 differing cases, and the votes of `test=link_faults` catch that fault.
 - The top's drop analysis loads each partition's power at one point, not over its supply pins.
-- The thinnest budget side is the payload's hold on the partition side, 4.0 ps at the fast corner
-  (module 2), and the status outputs' at 7.3 ps. Both rest on the partition's hold repair, which pads
-  to its own margin against the -52 and -40 ps minimums.
-- Since the sequencer fixes the spine's thinnest hold is `phy_rx_ready[0]` into the PHY boundary
-  register: +3.6 ps at sign-off and +1.2 ps in flat timing, in the shift mode at the fast corner
-  (release 1.1: worst hold +6.0 ps at sign-off and +5.9 ps flat, elsewhere). Both are met, and the hold
-  repair's margin was not raised.
+- The thinnest budget side is the payload's hold on the spine side, 1.4 ps at the slow corner
+  (module 1, `payload_error`). The top's repair times the partitions by their views, in which the late
+  output registers hold far past the budget, so it pads the station hops only where the views ask.
+- Flat timing counts the top's port budgets from a reference register near the mean of all registers,
+  the partitions' included, about 64 ps earlier than the spine's own mean, and reads the core reset
+  synchronizer's path to `fab_valid[3]` at +9.8 ps against +74.2 ps at the top's sign-off.
+- Flat hold is +1.5 ps in the shift mode at the fast corner, on a PHY lane into the boundary register.
+- The late output registers move hold need onto their own inputs and onto the scan hops into them, and
+  the scan chains were not reordered.
 - The kit has no layout of its SRAMs, so their cells in the hand-off GDS are empty placeholders, and
   chip assembly must merge the memories' own layout in.
 
