@@ -162,6 +162,14 @@ to their ports and the register bridge's inputs alone (*Design review* rows 48, 
        met anyway. Flat timing read the PHY lanes' hold 4.6 ps worse than the routed stage, and its
        floor is +1 ps.
 
+Flat timing counts the top's output budgets from the mean clock arrival of every register on the die,
+and the partitions' 28,000 registers put that reference about 64 ps ahead of the spine's own mean. In
+the hold recovery's first build this left ``fab_valid[3]`` at +9.8 ps flat against +74.2 ps at the
+top's sign-off. The top's routed stage therefore reads the core clock's output maximums 65 ps longer
+before its last repair (the output lead), which brought the fabric outputs to +80.7 ps flat for 62
+resized cells. The lead is not applied before routing, where it took 804 repair buffers on estimated
+wires.
+
 The margins do not cover the budget split for the partition's outputs. Flat timing splits the output
 hold budgets against the late arrival of the partition's reference register, and there the outputs
 held about 32 ps less than the partition's own timing of the same budget shows. The 538 registers that

@@ -57,8 +57,25 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer M5
 }
 
-proc read_constraints {} {
+# With a lead, the core clock's output budgets are read that much longer (ps).
+proc read_constraints {{lead 0}} {
+  if {$lead != 0} {
+    rename ::set_output_delay ::budget_set_output_delay
+    proc ::set_output_delay {args} [string map [list LEAD $lead] {
+      set position [lsearch -exact $args -max]
+      set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+      if {$position >= 0 && $clock eq "clk_core"} {
+        incr position
+        lset args $position [expr {[lindex $args $position] + LEAD}]
+      }
+      ::budget_set_output_delay {*}$args
+    }]
+  }
   read_sdc $::env(FLOW_SDC)
+  if {$lead != 0} {
+    rename ::set_output_delay {}
+    rename ::budget_set_output_delay ::set_output_delay
+  }
   set_wire_values
 }
 

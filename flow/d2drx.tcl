@@ -81,6 +81,13 @@ set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP
 set setup_margins {cts 10 global_route 10 route 45}
 set hold_margins {cts 7 global_route 7 route 7}
 set hold_pads_misses_only 1
+# Flat timing counts the core clock's output budgets from the whole die's mean clock arrival, which the
+# partitions' 28,000 registers set. Its reference register was 64 ps ahead of the spine's own in the hold
+# recovery's build (fab_valid[3] read +74.2 ps at the top's sign-off and +9.8 ps flat), so the routed
+# stage reads those outputs' maximum 65 ps longer. There it resized 62 cells, and the fabric outputs
+# came to +80.7 ps flat. Read so from the tree stage on, the lead took 804 repair buffers on the
+# fabric outputs at global route (95 um2), where the wires are still estimates.
+set output_lead 65
 # The register bridge's capture registers take the partitions' register bus responses with only the
 # spine's share of their budget, and the register clock's requests on the same gates. A delay cell for the
 # requests' hold on a bridge register's own input left a response path 2 ps short of its share, so the

@@ -19,6 +19,7 @@ global_route -start_incremental
 global_route -end_incremental
 
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer
+if {[info exists output_lead]} { read_constraints $output_lead }
 estimate_parasitics -global_routing
 run_hook route_timing
 
