@@ -103,6 +103,8 @@ FLAT_TOP_STAGE ?= final
 FLAT_PARTITION_STAGE ?= final
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
+FLAT_SETUP_FLOOR ?= 40
+FLAT_HOLD_FLOOR ?= 1
 
 # Sets the shell variable $(5) to the folder that holds level $(1)'s netlist and parasitics.
 flat_level = if [ -f $(2)/layout/final.v ] && [ -f $(2)/parasitics/SS.spef ] && [ -f $(2)/parasitics/FF.spef ]; then \
@@ -119,10 +121,12 @@ flat_inputs = mkdir -p $(FLAT_BUILD); \
   $(call flat_level,d2drx,$(FLAT_TOP),$(FLAT_TOP_STAGE),rx_module,top_dir); \
   $(call flat_level,rx_module,$(FLAT_PARTITION),$(FLAT_PARTITION_STAGE),,partition_dir)
 
-# One session: mode $(1), corner $(2), reports into $(3), and a core period in ps for a bad input as $(4).
+# One session: mode $(1), corner $(2), reports into $(3), a core period in ps for a bad input as $(4),
+# and the setup and hold floors in ps as $(5) and $(6).
 flat_session = mkdir -p $(3); \
   MODE=$(1) CORNER=$(2) DESIGN=d2drx BUILD_DIR=$(abspath $(FLAT_BUILD)) TOP_DIR=$$top_dir PARTITION_DIR=$$partition_dir \
-    REPORT_DIR=$(abspath $(3)) CORE_PERIOD_PS=$(4) $(PNR) scripts/flat_timing.tcl > $(3)/flat_$(1)_$(2).log 2>&1; \
+    REPORT_DIR=$(abspath $(3)) CORE_PERIOD_PS=$(4) SETUP_FLOOR_PS=$(5) HOLD_FLOOR_PS=$(6) \
+    $(PNR) scripts/flat_timing.tcl > $(3)/flat_$(1)_$(2).log 2>&1; \
   result=$$?; grep '^FLAT' $(3)/flat_$(1)_$(2).log || echo "FLAT $(1) $(2): no result, see $(3)/flat_$(1)_$(2).log"; \
   [ $$result -eq 0 ]
 
@@ -130,7 +134,7 @@ flat-timing:
 	@$(call flat_inputs); status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    ( $(call flat_session,$${mode},$${corner},$(FLAT_BUILD)/reports,) ) || status=1; \
+	    ( $(call flat_session,$${mode},$${corner},$(FLAT_BUILD)/reports,,$(FLAT_SETUP_FLOOR),$(FLAT_HOLD_FLOOR)) ) || status=1; \
 	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "FLAT TIMING: FAIL"; exit 1; fi; echo "FLAT TIMING: PASS"
@@ -138,12 +142,24 @@ flat-timing:
 # The functional run at the slow corner with clk_core 189 ps shorter must fail, and the paths inside
 # the partitions, which meet alone, must fail with it, so the tighter clock is seen to reach them.
 FLAT_SELFTEST_PERIOD ?= 700
+# With a setup or a hold floor that no layout meets, a run must fail with every end point met.
+FLAT_SELFTEST_FLOOR ?= 1000
 flat-timing-selftest:
 	@$(call flat_inputs); \
 	( $(call flat_session,func,slow,$(FLAT_BUILD)/selftest,$(FLAT_SELFTEST_PERIOD)) ) > /dev/null; result=$$?; \
 	if [ $$result -ne 0 ] && grep -Eq '^  inside +setup +-' $(FLAT_BUILD)/selftest/flat_func_slow.txt; then \
 	  echo "pass: flat timing fails with clk_core at $(FLAT_SELFTEST_PERIOD) ps"; \
-	else echo "fail: flat timing with clk_core at $(FLAT_SELFTEST_PERIOD) ps (exit $$result)"; exit 1; fi
+	else echo "fail: flat timing with clk_core at $(FLAT_SELFTEST_PERIOD) ps (exit $$result)"; exit 1; fi; \
+	( $(call flat_session,func,slow,$(FLAT_BUILD)/selftest_floor,,$(FLAT_SELFTEST_FLOOR)) ) > /dev/null; result=$$?; \
+	if [ $$result -ne 0 ] && grep -Eq '^FLAT func slow: setup [0-9.]+ ps \(floor $(FLAT_SELFTEST_FLOOR), 0 failing\).* FAIL' \
+	    $(FLAT_BUILD)/selftest_floor/flat_func_slow.txt; then \
+	  echo "pass: flat timing fails on a met design with a setup floor of $(FLAT_SELFTEST_FLOOR) ps"; \
+	else echo "fail: flat timing with a setup floor of $(FLAT_SELFTEST_FLOOR) ps (exit $$result)"; exit 1; fi; \
+	( $(call flat_session,func,fast,$(FLAT_BUILD)/selftest_floor,,,$(FLAT_SELFTEST_FLOOR)) ) > /dev/null; result=$$?; \
+	if [ $$result -ne 0 ] && grep -Eq '^FLAT func fast: setup [0-9.]+ ps \(floor 0, 0 failing\), hold [0-9.]+ ps \(floor $(FLAT_SELFTEST_FLOOR), 0 failing\).* FAIL' \
+	    $(FLAT_BUILD)/selftest_floor/flat_func_fast.txt; then \
+	  echo "pass: flat timing fails on a met design with a hold floor of $(FLAT_SELFTEST_FLOOR) ps"; \
+	else echo "fail: flat timing with a hold floor of $(FLAT_SELFTEST_FLOOR) ps (exit $$result)"; exit 1; fi
 
 # Bus plan tables
 # The hop slacks and the partition budgets come from the flat timing reports of every mode and corner,

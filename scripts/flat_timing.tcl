@@ -180,10 +180,12 @@ proc record {kind name side options} {
   return $slack
 }
 
-# whole design, with the count of failing end points
+# whole design, with the count of failing end points, against the floors that the run asks for (ps)
+set floor(max) [expr {[info exists ::env(SETUP_FLOOR_PS)] && $::env(SETUP_FLOOR_PS) ne "" ? $::env(SETUP_FLOOR_PS) : 0}]
+set floor(min) [expr {[info exists ::env(HOLD_FLOOR_PS)] && $::env(HOLD_FLOOR_PS) ne "" ? $::env(HOLD_FLOOR_PS) : 0}]
 foreach side {max min} {
   set slack [record all design $side {}]
-  if {$slack ne "" && $slack < 0} { set failed 1 }
+  if {$slack ne "" && $slack < $floor($side)} { set failed 1 }
   set totals($side) $slack
   set failing($side) [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 }
@@ -517,8 +519,8 @@ foreach channel [list stdout $summary] {
     }
     puts $channel $line
   }
-  puts $channel "FLAT $mode $corner: setup $totals(max) ps ($failing(max) failing), hold $totals(min) ps ($failing(min) failing),\
-    $verdict ([format %.0f $seconds] s)"
+  puts $channel "FLAT $mode $corner: setup $totals(max) ps (floor $floor(max), $failing(max) failing),\
+    hold $totals(min) ps (floor $floor(min), $failing(min) failing), $verdict ([format %.0f $seconds] s)"
 }
 close $summary
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
