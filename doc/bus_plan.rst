@@ -93,19 +93,20 @@ copy's clock pin counts to the spine side, because the partition's sign-off star
 .. include:: bus_tables.inc
 
 Every bus meets setup and hold flat, in both modes and at both corners, and both sides of every
-partition budget are positive everywhere. The worst functional setup of a bus is +55.8 ps, from the
-fabric output register to the north pins, and the control station to the sequencer keeps +57.8 ps.
-The worst of the whole flat design is +9.8 ps, on the core reset synchronizer's path to ``fab_valid[3]``,
-which flat timing counts against a reference register near the mean of every register, the partitions'
-included (*Constraints*, Repair margins). Hold is tightest at the PHY boundary register (+2.0 ps at the
-fast corner, +1.5 ps in the shift mode, on ``phy_rx_data[1050]``), and the thinnest budget side is the
-payload's hold on the spine side, +1.4 ps at the slow corner (module 1).
+partition budget are positive everywhere. The worst functional setup of a bus is +57.8 ps, from the
+control station to the sequencer and register port, and the fabric output register to the north pins
+keeps +80.7 ps. The worst of the whole flat design is +49.8 ps, inside the sparing sequencer. The fabric
+outputs are counted against a reference register near the mean of every register, the partitions'
+included, and the top's routed stage allows for that with its output lead (*Constraints*, Repair
+margins). Hold is tightest at the PHY boundary register (+2.4 ps at the fast corner, +2.6 ps in the
+shift mode, on ``phy_rx_data[1050]``), and the thinnest budget side is the payload's hold on the spine
+side, +1.4 ps at the slow corner (module 1). These figures are from the record run of release 1.3.
 
 The station table gives each station register's distance to its pin. The lane station's hop into the
 partition takes 7.28 mm of wire in all and keeps 466.0 ps of setup. The far pair's 250 um lie in the
 hop from the PHY boundary register to the lane station, which runs mostly on M3, M5 and M7, takes about
 three nets per bit (3,480 nets for 1,156 bits) and keeps 214.4 ps of setup at the slow corner (module 3).
-Each partition's registers are clocked 0.3 to 5.9 ps before its stations' mean at the slow corner.
+Each partition's registers are clocked 9.9 to 15.5 ps before its stations' mean at the slow corner in flat timing.
 
 In release 1.0 the far pair's stations sat in the near pair's half of the die, and the spine overran
 the lane budget by 88.5 ps. The status and register bus outputs went from a spine side of +34.4 ps to

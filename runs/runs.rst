@@ -370,3 +370,33 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 4,352.0 um2, 790 hold cells
      - ``2026-12-24-hold-recovery.rst``
+   * - output lead from the placement on (dropped)
+     - d2drx
+     - route
+     - +45.4 (with the lead)
+     - 0
+     - +7.2
+     - 
+     - 
+     - 4,447.5 um2 (over the goal of 4,430)
+     - ``2026-12-24-hold-recovery.rst``
+   * - output lead at the routed stage, record run of 70df755 (clean checkout)
+     - rx_module
+     - route, eco, final
+     - +85.9 (sign-off +101.6)
+     - 0
+     - +8.1 (sign-off +8.2)
+     - 1 edge
+     - 0
+     - 4,668.0 um2, 51.7%, 1,382 hold cells
+     - ``2026-12-24-release-1.3.rst``
+   * - output lead at the routed stage, record run of 70df755 (clean checkout)
+     - d2drx
+     - route, eco, final
+     - +25.4 with the lead (sign-off +53.9, flat +49.8)
+     - 0
+     - +7.4 (sign-off +6.3, flat +2.4)
+     - 1 edge
+     - 0
+     - 4,353.5 um2, 790 hold cells
+     - ``2026-12-24-release-1.3.rst``

@@ -4,7 +4,7 @@ d2drx,bench_latency_cycles,13
 d2drx,bench_latency_spread_cycles,0
 d2drx,bench_traffic_end_ns,2069
 d2drx,bench_traffic_start_ns,1181
-d2drx,cell_area_um2,4351.98
+d2drx,cell_area_um2,4353.54
 d2drx,core_area_um2,74477
 d2drx,die_area_um2,76853.6
 d2drx,excepted_endpoints,102
@@ -16,7 +16,7 @@ d2drx,power_mw,101.089
 d2drx,setup_slack_ns,0.053875
 d2drx,synth_cells,19518
 d2drx,timed_endpoints,39618
-d2drx,wire_length_um,525647
+d2drx,wire_length_um,525654
 rx_module,bench_flits_per_kilocycle,2000
 rx_module,bench_latency_cycles,13
 rx_module,bench_latency_spread_cycles,0

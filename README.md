@@ -7,17 +7,16 @@ lane grades, trades repair and retrain requests with the far die over a sideband
 54-byte payloads per cycle on an 864-bit fabric stream. The top level `d2drx` is the spine; it places
 four copies of the hardened partition `rx_module`.
 
-![d2drx routed, cells coloured by unit: lane stations cyan, payload stations red and control stations purple in columns beside each partition's pin band, the PHY boundary register blue at the south edge (whole run of commit 84ee790, 2026-12-24)](runs/2026-12-24-hold-recovery-top.png)
+![d2drx routed, cells coloured by unit: lane stations cyan, payload stations red and control stations purple in columns beside each partition's pin band, the PHY boundary register blue at the south edge (record run of commit 70df755, 2026-12-24)](runs/2026-12-24-release-1.3-top.png)
 
-Release 1.2 is commit 3eb1791 (tag `release-1.2`), signed off at both levels (`runs/2026-12-24-release-1.2.rst`).
-Main has since fixed hold repair at its causes, which release 1.2 left as its largest layout overhead
-(`runs/2026-12-24-hold-recovery.rst`): each SRAM is clocked ahead of its writers, the partition's output
-registers are clocked late, the PHY lanes' port buffers are delay cells, and repair pads only the ends
-that miss its margin. Hold cells on the die fell from 17,150 to 6,318 and the partition's utilization
-from 53.4% to 51.7%. The first whole run of that layout met the new area and power goals of both
-levels. It is not a release: no clean-checkout record and release runs have been made, and the items
-in `signoff/pending` and under Status below are still open. The figures below are from that run unless
-a row names release 1.2.
+Release 1.3 fixes hold repair at its causes, which release 1.2 (commit 3eb1791, tag `release-1.2`) left
+as its largest layout overhead (`runs/2026-12-24-hold-recovery.rst`): each SRAM is clocked ahead of its
+writers, the partition's output registers are clocked late, the PHY lanes' port buffers are delay cells,
+repair pads only the ends that miss its margin, and the top's routed stage meets flat timing's reference
+for its output budgets. Hold cells on the die fell from 17,150 to 6,318 and the partition's utilization
+from 53.4% to 51.7%, and both levels meet their new area and power goals. The record run of commit
+70df755 from a clean checkout gave SIGNOFF PASS at both levels with every own check passing
+(`runs/2026-12-24-release-1.3.rst`). The figures below are from that run unless a row names another.
 
 ## Targets and results
 
@@ -38,7 +37,7 @@ estimates.
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.50%, top 1.68% from 49 bump sites per rail (estimates) | `runs/signoff.csv` |
 | power | goals of 20.3 and 101.5 mW | rx_module 20.28 mW, d2drx 101.09 mW with four partitions (estimates) | `runs/signoff.csv` |
 | port budget for each partition | a budget each | six budget groups, both sides positive at every copy, in both modes and at both corners (worst 1.4 ps, payload hold on the spine side) | `make bus-tables`, *Spine bus plan* |
-| flat timing of both levels | setup and hold met | met in both modes at both corners: functional setup +9.8 ps (slow, below this job's floor of +40 ps, see Status), hold +2.0 ps (fast); shift hold +1.5 ps | `runs/2026-12-24-hold-recovery.rst` |
+| flat timing of both levels | setup and hold met | met in both modes at both corners, above this release's floors of +40 ps setup and +1 ps hold: functional setup +49.8 ps (slow), hold +2.4 ps (fast); shift hold +2.6 ps | `make flat-timing` |
 
 ## Cell counts
 
@@ -74,24 +73,20 @@ spine width and the channel in `flow/d2drx.tcl`.
 
 ## Status
 
-The last whole run, `make signoff` on the working build of the hold recovery (commit 58e3002, not a
-clean checkout), gave SIGNOFF FAIL at both levels on items that are no fault of the design
-(`runs/2026-12-24-hold-recovery.rst`): the partition's port-skew check on its late-clocked output
-registers, which commit 84ee790 lists under `[[timing.offset]]` (the clocks check then passes, 10 of 10),
-the four goal rows that were still pending though every goal is met, and the top's levels check, which
-follows the partition's verdict.
+The last whole run is the record run of release 1.3: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
+a clean checkout of commit 70df755 (`runs/2026-12-24-release-1.3.rst`). It exited 0 with SIGNOFF PASS at
+both levels.
 
 | level | verdict | checks | coverage (lines, branches) | mutants (all, control) |
 | --- | --- | --- | --- | --- |
-| rx_module | SIGNOFF FAIL | 26 pass; clocks (now listed) and goals (stale rows) fail | 99.8%, 97.7% | 27 of 30, 20 of 20 |
-| d2drx | SIGNOFF FAIL | 27 pass; levels and goals (stale rows) fail | 98.7%, 95.7% | 28 of 30, 19 of 20 |
+| rx_module | SIGNOFF PASS | 28 pass | 99.8%, 97.7% | 27 of 30, 20 of 20 |
+| d2drx | SIGNOFF PASS | 29 pass | 98.7%, 95.7% | 28 of 30, 19 of 20 |
 
 Every own check passed on that build: scan shift through every chain, SLVT share, utilization, channels,
-clock report, flat timing, the budget check with its self-test, the four-state reset check, the hold
-cell ceiling and the hand-off read-back. `signoff/pending` holds one row, `flat_setup_floor`: flat
-functional setup is +9.8 ps on one top port path against the floor of +40 ps that this job keeps, while
-the top's own sign-off reads +74.2 ps there. No clean-checkout record or release run of this layout has
-been made, so release 1.3 is not tagged. CI (`make ci-all`) last passed at the landing of commit 4c0d21f.
+clock report, flat timing with its floors, the budget check with its self-test, the four-state reset
+check, the hold cell ceiling and the hand-off read-back. `signoff/pending` is empty. The release run on
+a clean checkout, which judges the committed record, has not been made yet, so release 1.3 is not
+tagged. CI last passed at the landing of commit 01edd76.
 
 Hand-off: `make handoff` (part of `make signoff`) writes the GDS, LEF, Liberty, netlists, SPEF,
 standalone constraints and reports of both levels to `build/handoff`, and reads each view back with the
@@ -148,9 +143,12 @@ Found by the tests and by reading:
   (module 1, `payload_error`). The top's repair times the partitions by their views, in which the late
   output registers hold far past the budget, so it pads the station hops only where the views ask.
 - Flat timing counts the top's port budgets from a reference register near the mean of all registers,
-  the partitions' included, about 64 ps earlier than the spine's own mean, and reads the core reset
-  synchronizer's path to `fab_valid[3]` at +9.8 ps against +74.2 ps at the top's sign-off.
-- Flat hold is +1.5 ps in the shift mode at the fast corner, on a PHY lane into the boundary register.
+  the partitions' included, about 64 ps earlier than the spine's own mean. The top's routed stage makes
+  up for it with a fixed output lead of 65 ps, a figure measured on one build (*Constraints*, Repair
+  margins), not computed by the flow, so a layout that moves the die's mean arrival needs it measured
+  again. The lead applies to outputs only; flat hold on the inputs is not given the same allowance.
+- Flat hold is +2.4 ps in the functional mode and +2.6 ps in the shift mode at the fast corner, on a PHY
+  lane into the boundary register, against a floor of +1 ps.
 - The late output registers move hold need onto their own inputs and onto the scan hops into them, and
   the scan chains were not reordered.
 - The kit has no layout of its SRAMs, so their cells in the hand-off GDS are empty placeholders, and
