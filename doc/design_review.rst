@@ -678,3 +678,15 @@ figures are the "first build" below.
      - The bridge registers' inputs take no new cell, so the requests' hold delay goes on their own
        branch.
      - the budget check of the whole run
+   * - 54
+     - Found in the first whole run of the hold recovery: flat timing read ``fab_valid[3]`` at +9.8 ps
+       (slow), against +74.2 ps at the top's own sign-off and the job's floor of +40 ps. Flat timing
+       counts the top's output budgets from a register near the whole die's mean clock arrival, which
+       the partitions' registers set about 64 ps ahead of the spine's mean, and the top's repair never
+       saw the difference.
+     - serious
+     - The top's routed stage reads the core clock's output maximums 65 ps longer before its last
+       repair round (the output lead). Flat timing now fails below floors of +40 ps setup and +1 ps
+       hold.
+     - ``make flat-timing`` of the release 1.3 record run (+49.8 ps, fabric outputs +80.7 ps) and
+       ``make flat-timing-selftest`` (floors of 1,000 ps fail)

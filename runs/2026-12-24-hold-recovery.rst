@@ -411,7 +411,8 @@ hold margin (raised to 8 ps), the committed record (the release is recorded anew
 a setup margin (it now keeps the stage's), the views' effect on the top (flat timing, the budget check,
 equivalence and gate-level simulation ran in the whole sign-off), and the class tables' thresholds.
 Rows 51 to 53 are the faults that the builds after the review found: port buffers made into delay cells,
-the payload's partition side, and the bridge input.
+the payload's partition side, and the bridge input. Row 54 is the flat setup floor of the first whole
+run.
 
 Not done
 --------
