@@ -58,5 +58,32 @@ slow corner (module 1). Clock insertion at the slow corner, on placement estimat
 registers 282.3 ps mean with a spread of 101.0 ps (the 538 late output registers included), its SRAMs
 243.6 ps, the spine's core clock registers 597.7 ps with a spread of 11.3 ps.
 
-Not judged by this run: the CI job on this commit (it runs at landing) and the model check
+Release run
+-----------
+
+Commit e5e1e42, which adds only this record's first part, the recorded figures, the regenerated bus
+tables and the README's state to 70df755, was cloned into an empty folder with an empty ``build/`` and
+judged by ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``. It took 101 minutes on 8 cores with
+nothing else running and exited 0. The commit is tagged ``release-1.3``. The excerpt is
+``excerpts/2026-12-24-release-1.3.txt``.
+
+::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rx_module: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS d2drx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    FLAT TIMING: PASS
+    BUDGET CHECK: PASS (6 groups, 2 modes, 2 corners)
+    RESET CHECK: PASS
+    PASS hold repair cells of whole die: 6,318, at most 8,500
+    HANDOFF READBACK: PASS (0 failed)
+
+The final DEFs are byte-identical to those of the record run, the record check found the committed
+figures equal to the run's, and the run left the checkout unchanged (the bus tables came out as
+committed). Every own check gave the record run's figures.
+
+Not judged by these runs: the CI job on these commits (it runs at landing) and the model check
 (``make model``), which stays outside CI and did not change.

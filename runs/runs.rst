@@ -400,3 +400,13 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 4,353.5 um2, 790 hold cells
      - ``2026-12-24-release-1.3.rst``
+   * - release run of e5e1e42 (clean checkout, ``--release``), both levels
+     - both
+     - final
+     - as the record run
+     - 0
+     - as the record run
+     - 1 edge
+     - 0
+     - DEFs byte-identical to the record run's
+     - ``2026-12-24-release-1.3.rst``

@@ -16,7 +16,8 @@ repair pads only the ends that miss its margin, and the top's routed stage meets
 for its output budgets. Hold cells on the die fell from 17,150 to 6,318 and the partition's utilization
 from 53.4% to 51.7%, and both levels meet their new area and power goals. The record run of commit
 70df755 from a clean checkout gave SIGNOFF PASS at both levels with every own check passing
-(`runs/2026-12-24-release-1.3.rst`). The figures below are from that run unless a row names another.
+(`runs/2026-12-24-release-1.3.rst`), and the release run of commit e5e1e42, tagged `release-1.3`,
+passed as well. The figures below are from those runs unless a row names another.
 
 ## Targets and results
 
@@ -73,20 +74,19 @@ spine width and the channel in `flow/d2drx.tcl`.
 
 ## Status
 
-The last whole run is the record run of release 1.3: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
-a clean checkout of commit 70df755 (`runs/2026-12-24-release-1.3.rst`). It exited 0 with SIGNOFF PASS at
-both levels.
+Release 1.3 is commit e5e1e42 (tag `release-1.3`). Its release run, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` on a clean checkout, exited 0 with SIGNOFF PASS at both levels, after the
+record run of commit 70df755 (`runs/2026-12-24-release-1.3.rst`).
 
 | level | verdict | checks | coverage (lines, branches) | mutants (all, control) |
 | --- | --- | --- | --- | --- |
-| rx_module | SIGNOFF PASS | 28 pass | 99.8%, 97.7% | 27 of 30, 20 of 20 |
-| d2drx | SIGNOFF PASS | 29 pass | 98.7%, 95.7% | 28 of 30, 19 of 20 |
+| rx_module | SIGNOFF PASS | 29 pass | 99.8%, 97.7% | 27 of 30, 20 of 20 |
+| d2drx | SIGNOFF PASS | 30 pass | 98.7%, 95.7% | 28 of 30, 19 of 20 |
 
-Every own check passed on that build: scan shift through every chain, SLVT share, utilization, channels,
+Every own check passed in both runs: scan shift through every chain, SLVT share, utilization, channels,
 clock report, flat timing with its floors, the budget check with its self-test, the four-state reset
-check, the hold cell ceiling and the hand-off read-back. `signoff/pending` is empty. The release run on
-a clean checkout, which judges the committed record, has not been made yet, so release 1.3 is not
-tagged. CI last passed at the landing of commit 01edd76.
+check, the hold cell ceiling and the hand-off read-back. `signoff/pending` is empty. CI last passed at
+the landing of commit 01edd76; the commits of release 1.3 after it are judged at this landing.
 
 Hand-off: `make handoff` (part of `make signoff`) writes the GDS, LEF, Liberty, netlists, SPEF,
 standalone constraints and reports of both levels to `build/handoff`, and reads each view back with the
