@@ -151,6 +151,8 @@ Found by the tests and by reading:
   lane into the boundary register, against a floor of +1 ps.
 - The late output registers move hold need onto their own inputs and onto the scan hops into them, and
   the scan chains were not reordered.
+- The partition's lane inputs still take 343 hold cells a copy. A delay-cell port buffer there made
+  things worse, and an early clock branch for their registers was not tried.
 - The kit has no layout of its SRAMs, so their cells in the hand-off GDS are empty placeholders, and
   chip assembly must merge the memories' own layout in.
 
