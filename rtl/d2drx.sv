@@ -360,6 +360,7 @@ module d2drx (
     .clk_core           (clk_core),
     .rst_n              (core_reset_n),
     .lane_data          (boundary_data[287:0]),
+    .lane_ready         (boundary_ready[0]),
     .marker             (marker[0])
   );
 
@@ -444,6 +445,7 @@ module d2drx (
     .clk_core           (clk_core),
     .rst_n              (core_reset_n),
     .lane_data          (boundary_data[575:288]),
+    .lane_ready         (boundary_ready[1]),
     .marker             (marker[1])
   );
 
@@ -528,6 +530,7 @@ module d2drx (
     .clk_core           (clk_core),
     .rst_n              (core_reset_n),
     .lane_data          (boundary_data[863:576]),
+    .lane_ready         (boundary_ready[2]),
     .marker             (marker[2])
   );
 
@@ -612,6 +615,7 @@ module d2drx (
     .clk_core           (clk_core),
     .rst_n              (core_reset_n),
     .lane_data          (boundary_data[1151:864]),
+    .lane_ready         (boundary_ready[3]),
     .marker             (marker[3])
   );
 

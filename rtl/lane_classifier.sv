@@ -56,13 +56,15 @@ module lane_classifier (
                     || (cfg_uncorr_marginal != 4'd0 && uncorrectable >= cfg_uncorr_marginal);
     assign skipped = window_map[4:0] == 5'(lane) || window_map[9:5] == 5'(lane);
 
-    // A skipped data lane keeps its grade, a spare is graded from its monitor counts.
+    // A skipped data lane keeps its grade, a spare is graded from its monitor counts. A lane that failed
+    // the last alignment keeps the failing grade of its start, because its counts cannot show that it is
+    // read from the wrong entry.
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
         lane_grade[2*lane +: 2] <= GOOD;
       end else if (start_applied && align_fail[lane]) begin
         lane_grade[2*lane +: 2] <= FAILING;
-      end else if (window_end && (lane >= 16 || !skipped)) begin
+      end else if (window_end && !align_fail[lane] && (lane >= 16 || !skipped)) begin
         lane_grade[2*lane +: 2] <= failing ? FAILING : (marginal ? MARGINAL : GOOD);
       end
     end

@@ -508,6 +508,10 @@ module sparing_sequencer #(
                         stop[m] = 1'b1;
                         if ((request_state[m] == QUEUED) & !sent_request[m]) begin
                             request_state_next[m] = IDLE;
+                            if (request_kind[m] == KIND_REPAIR) begin
+                                failed[m] = 1'b1;
+                                result_write[m] = 1'b1;
+                            end
                         end
                         if (state[m] != DOWN) begin
                             if (!link_enable) begin
@@ -758,7 +762,9 @@ module sparing_sequencer #(
             if (fourth_failure[m] & ((active & ~(4'b0001 << m)) == 4'd0)) begin
                 lone_failure = 1'b1;
             end
-            align_request[m] = (state[m] == ALIGN) & !busy[m] & !align_wait[m]
+            // A far TRAIN_REQ leaves a module in ALIGN. Its request drops until our TRAIN_ACK is sent, so
+            // the flit counter's wait starts again from that exchange.
+            align_request[m] = (state[m] == ALIGN) & !busy[m] & !align_wait[m] & !answer_owed[m]
                                & ((port_aligned & !drop_pending) | measure);
         end
     end
