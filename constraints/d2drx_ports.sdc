@@ -35,17 +35,22 @@ set_output_delay {*}$core_clock -max [expr {$test_output_share * $core_period}] 
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# Both resets are asynchronous and reach only the asynchronous pins of their synchronizers' first
-# stages. The bound of one core cycle keeps their wiring short, and a hold check against a clock that
-# they do not follow means nothing.
+# Each reset pin drives its synchronizer's asynchronous pins (the first stage's set, the second stage's
+# clear) and the test bypass multiplexer behind them. The timer skips asynchronous set and clear arcs
+# unless told otherwise, and the functional path from a reset pin to the ready and valid outputs runs
+# through the second stage's clear, so those arcs are timed here.
+set ::sta_preset_clear_arcs_enabled 1
+
+# The bound of one core cycle keeps the reset wiring short, and a hold check against a clock that the
+# resets do not follow means nothing.
 set resets [get_ports {rst_core_n rst_reg_n}]
 set_input_delay -clock clk_core 0 $resets
 set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
-# The ready and valid outputs fall at once when a reset asserts, through the synchronizer's
-# asynchronous pin, and the reset pins sit on the north edge while the sideband pins sit on the south.
-# The interface promises that a reset stops every transfer from the second core edge after it asserts,
-# so these paths get two core cycles, and the register port's its own output budget beyond one.
+# The ready and valid outputs fall at once when a reset asserts, and the reset pins sit on the north
+# edge while the sideband pins sit on the south. The interface promises that a reset stops every
+# transfer from the second core edge after it asserts, so these paths get two core cycles, and the
+# register port's its own output budget beyond one.
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from $resets -to [get_ports {sb_rx_ready fab_valid[*]}]
 set_max_delay -ignore_clock_latency [expr {$core_period + 980}] -from $resets -to $register_outputs

@@ -42,11 +42,14 @@ Top-level ports
 
 The PHY, fabric and sideband budgets are the specification's (356, 400 and 445 ps). The register port
 is timed against ``clk_reg_out`` at its pin, 980 ps each way. Every input is driven by a
-``BUFx2_ASAP7_75t_L`` and every output loads 10 fF. Both resets are asynchronous. They are bounded by
-one core cycle from the port, ignoring clock latency, and have no hold check. Their paths through the
-synchronizers' asynchronous pins to ``sb_rx_ready`` and ``fab_valid`` are bounded by two core cycles,
-since the reset pins sit on the north edge and the sideband pins on the south, and to the register
-port's outputs by one core cycle and that port's budget. The scan ports get a tenth of the period
+``BUFx2_ASAP7_75t_L`` and every output loads 10 fF. Both resets are asynchronous. Each drives its
+synchronizer's set and clear pins and the test bypass multiplexer, is bounded by one core cycle from
+the port, ignoring clock latency, and has no hold check. In the functional mode a reset reaches the
+outputs through the second stage's clear, an arc that the timer skips by default, so the constraints
+set ``sta_preset_clear_arcs_enabled`` and the layout, sign-off, the flat timing and the hand-off views
+all time it. The paths from the reset pins to ``sb_rx_ready`` and ``fab_valid`` are bounded by two core
+cycles, since the reset pins sit on the north edge and the sideband pins on the south, and those to the
+register port's outputs by one core cycle and that port's budget. The scan ports get a tenth of the period
 outside in the functional mode, where ``scan_en`` is held low, and half of it in the shift mode.
 
 Partition port budgets

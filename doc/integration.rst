@@ -122,8 +122,11 @@ register port). Minimum delays are 0 on every port. The views count a BUFx2 driv
      - a tenth of the period (func), half (shift)
      - the same
 
-The resets are asynchronous. Each reaches only its synchronizer's first stage, within one core cycle
-of wire, and its assertion reaches ``sb_rx_ready`` and every ``fab_valid`` bit within two core cycles.
+The resets are asynchronous. Each drives its synchronizer's set and clear pins and its test bypass
+multiplexer, within one core cycle of wire. Its assertion reaches ``sb_rx_ready`` and every
+``fab_valid`` bit within two core cycles, and the register port's outputs within one core cycle and
+their output budget. These paths run through the second stage's asynchronous clear, so a timer must
+follow preset and clear arcs to see them, as the hand-off constraints ask.
 
 The partition ``rx_module`` has budgets of its own, which the spine keeps at every copy, in both modes
 and at both corners (*Spine bus plan*, section *Flat slack*, and ``make bus-tables``, which fails on a

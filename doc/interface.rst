@@ -522,10 +522,11 @@ access made before the reset is dropped. The thresholds and window length in for
 defaults, so the next window end grades against them.
 
 Every ready output, and every ``fab_valid`` bit, is forced low by its reset synchronizer's output,
-which asserts at once. The path from a reset pin to these outputs is timed to two core cycles, so no
-transfer is taken on any core edge that comes two cycles or more after a reset asserts. The clock divider is held only while both
-resets are asserted. ``rst_core_n`` must be released first and ``rst_reg_n`` at least four
-``clk_reg_out`` cycles later.
+which asserts at once. The paths from a reset pin to ``sb_rx_ready`` and ``fab_valid`` are timed to two
+core cycles, so no transfer is taken on any core edge that comes two cycles or more after a reset
+asserts. The paths to the register port's outputs are timed to one core cycle and that port's output
+budget. The clock divider is held only while both resets are asserted. ``rst_core_n`` must be released
+first and ``rst_reg_n`` at least four ``clk_reg_out`` cycles later.
 
 Partition ports
 ---------------

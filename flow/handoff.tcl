@@ -44,6 +44,14 @@ if {$step eq "sdc"} {
   read_sdc [file join $root_dir constraints ${design}_$mode.sdc]
   propagate_clocks
   write_sdc -no_timestamp -digits 6 $out/sdc/${design}_${mode}_$corner.sdc
+
+  # The timer's setting that times the reset synchronizers' asynchronous arcs is not an SDC command, so
+  # write_sdc leaves it out.
+  if {[set ::sta_preset_clear_arcs_enabled]} {
+    set file [open $out/sdc/${design}_${mode}_$corner.sdc a]
+    puts $file "set ::sta_preset_clear_arcs_enabled 1"
+    close $file
+  }
   puts "SDC $design $mode $corner: [llength [all_clocks]] clocks written"
   exit 0
 }
