@@ -179,12 +179,15 @@ Link training and alignment
 The port keeps one flit phase and one 32-bit flit number for all modules. A flit's number belongs
 to the cycle in which every lane of every module reads that flit's beat 0 out of its deskew FIFO.
 
-At link-up the spine watches the lane words that it registers beside each partition. The measurement
-starts 32 cycles after the last training exchange of the modules that have lock is complete, so that no
-word sent before the far die's training flits is still on its way. The first marker word that follows
-``DESKEW_DEPTH`` cycles without one, so the head of a marker train, then opens an
-observation of 32 + ``DESKEW_DEPTH`` - 1 cycles, one marker period and a deskew window, which ends early
-in the cycle in which all 72 lanes have arrived. Each lane counts once, with its first marker word in the
+At link-up the spine watches the lane words that it registers beside each partition. A marker word
+counts there only on a lane of a module with lock, and only where the lane's previous word was not a
+marker word. A real marker never follows another on its lane, since it follows beat 1 of a training flit,
+so a lane stuck on ``0xA5C3`` counts once and then never again. The measurement starts 32 cycles after
+the last training exchange of the modules that have lock is complete, so that no word sent before the
+far die's training flits is still on its way. The first counted marker word that follows
+``DESKEW_DEPTH`` cycles without one, so the head of a marker train, then opens an observation of 32 +
+``DESKEW_DEPTH`` - 1 cycles, one marker period and a deskew window, which ends early in the cycle in
+which all 72 lanes have arrived. Each lane counts once, with its first counted marker word in the
 observation. The spine takes the span of ``DESKEW_DEPTH`` consecutive cycles that holds the most lanes,
 the earlier one on a tie, and the last cycle in that span in which a lane arrived is the port's latest
 arrival. The lanes that arrived in the span are the measured lanes. A lane outside the span is judged
@@ -493,10 +496,15 @@ Classifier
 
 At each window end every lane in service (not skipped) gets a grade from the counts in its snapshot.
 It is failing if a failing threshold is reached (count at least the threshold, with a non-zero
-threshold), else marginal if a marginal threshold is reached, else good. A skipped spare lane (16 or
-17) is graded from its spare monitor counts in the same way. A skipped data lane keeps its last grade.
-After reset every lane is good. When a start applies, each lane that failed the alignment before it is
-graded failing, so a lane that was spared at the start is never proposed to return to service.
+threshold), else marginal if a marginal threshold is reached, else good. A skipped data lane keeps its
+last grade, and a skipped spare lane (16 or 17) is graded from its spare monitor counts in the same way
+as a lane in service. After reset every lane is good.
+
+When a start applies, each lane that failed the alignment before it is graded failing. Window ends then
+leave that grade alone, whether the lane is skipped or in service, until an alignment passes the lane,
+because its counts cannot show that it is read from the wrong FIFO entry. So a lane that failed the
+alignment is never proposed for service, and a spare that failed it at link-up stays failing although
+its monitor counts are clean.
 
 ``spare_candidate`` is ``{valid, skip1[4:0], skip0[4:0]}``, in the same order as ``repair_map``. It is computed within 32 cycles after each
 window end from the map in force. Each failing lane in service, worst first (higher uncorrectable

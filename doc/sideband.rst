@@ -195,7 +195,9 @@ The outcome for every meeting of requests on one module:
      - the far die refuses the start, we answer ``TRAIN_ACK`` and align again
    * - our ``REPAIR_REQ`` or ``START_REQ`` still waits in its slot when a far ``TRAIN_REQ`` arrives
      - the request is withdrawn unsent; otherwise our ``TRAIN_ACK`` could overtake it and the far die,
-       already training, would acknowledge a start that we no longer wait for
+       already training, would acknowledge a start that we no longer wait for. A withdrawn repair is
+       recorded as result 4 and sets ``IRQ_STATUS`` [16+m]; a withdrawn start leaves ``REPAIR_STATUS``
+       as it was
    * - our ``TRAIN_REQ`` and a far ``TRAIN_REQ`` cross
      - each die answers the other's request; the module trains once
    * - a far ``TRAIN_REQ`` or a retrain command while link enable is clear
@@ -230,7 +232,9 @@ alignment or pass it on their own, and a module without lock is aligned alone la
 While the port keeps its measured phase (see below), a module that trains is aligned alone to the
 port's phase. After its training exchange, the flit counter skips the next flit whose number is a multiple of
 16 and sends ``align_point`` with the one after it, so at least 16 flits pass, which covers the far
-die's switch to training flits and the lane path. The partition checks beat 1 of the marker against the
+die's switch to training flits and the lane path. The exchange is complete when the far die's
+``TRAIN_ACK`` arrives or our own is sent. A far ``TRAIN_REQ`` during the wait leaves the module aligning
+but starts the wait again from our ``TRAIN_ACK``. The partition checks beat 1 of the marker against the
 flit number, so a lane that picked a marker from the wrong flit fails.
 
 After ``align_done`` without a failed lane, the module is started by a start exchange: we send
