@@ -153,7 +153,8 @@ lane. One flipped bit therefore shows as one to three byte errors. The monitor s
 only after it has received 15 bits of that lane while the lane is skipped and the module is running, so the
 bits sent before a repair or during training count nothing. PRBS-15 never sends 15 zeros in a row,
 so a checked beat that is all zeros counts as two errors whatever was predicted, and a lane stuck at zero
-shows as failing.
+shows as failing. A partly checked beat counts the bytes whose checked bits mismatch; the all-zero
+rule applies to fully checked beats.
 
 Fabric stream
 -------------
@@ -163,6 +164,8 @@ consecutive cycles: payload bytes 0 to 26 in the first and 27 to 53 in the secon
 ``fab_data[m*216 +: 216]`` with byte b of the half at bits ``8*b +: 8``. ``fab_valid[m]`` is high
 in both cycles for a running module and low for any other. ``fab_last`` is high in the second
 cycle of every pair, whether or not any module is running, and ``fab_error[m]`` is valid with it.
+``fab_last`` follows the port's flit phase, which a port measurement may move by one cycle, and is low
+during a core reset.
 A running module fills every pair of cycles, so the stream moves 4 halves of 27 bytes per cycle
 (two full payloads).
 
@@ -196,8 +199,8 @@ or a stray ``0xA5C3`` word does not decide the phase.
 
 The flit number is read from beat 1 of the marker on lanes 0 and 1 of each module. Such a lane qualifies
 when it is a measured lane and its beat 1 is a multiple of 16. The number held by the most qualifying
-lanes is taken, the lowest lane on a tie, and it must be held by at least two of them unless only one
-lane qualifies. The observation is dropped when the span holds fewer than 16 lanes, when no lane
+lanes is taken, the lowest lane on a tie, counted as 18m + l, and it must be held by at least two of
+them unless only one lane qualifies. The observation is dropped when the span holds fewer than 16 lanes, when no lane
 qualifies, or when two or more qualify and no two agree. The next train after a dropped observation
 opens a new one. Otherwise the spine sets the flit number from that beat 1 and the flit
 phase so that a later marker is read out one cycle after it arrives on the latest lane. A lane that
@@ -214,7 +217,10 @@ its latest arrival is still t + 2.
 
 ``phy_rx_ready`` of a module is the PHY's receive lock for that module (its forwarded clock and word
 alignment). It must not depend on any single data or spare lane, so a lane stuck at zero leaves it high.
-A module without lock is left out of the measurement and is aligned alone once it gains lock.
+A module without lock is left out of the measurement and is aligned alone once it gains lock, provided
+its lanes arrive no later than the port's latest measured arrival. A module whose lanes arrive later
+fails its alignments, gives up, and joins at the next port measurement, which comes once no module is
+starting or running.
 
 A module that retrains while others run is realigned to the running phase and number. The spine
 sends it ``align_point`` with the read-out of a flit whose number is a multiple of 16, and every lane
@@ -259,8 +265,9 @@ Register port
 
 The register port is an AXI4-Lite slave on ``clk_reg``, timed at ``clk_reg_out``. It serves one
 access at a time. When a read and a write (address and data both received) are waiting in the same
-cycle, they are served alternately, starting with the write after each reset. ``reg_awprot`` and
-``reg_arprot`` are ignored. Write strobes apply to every writable field. Responses:
+cycle, they are served alternately, starting with the write after each reset. The turn passes only
+when a read and a write wait together; a lone access leaves it. ``reg_awprot`` and ``reg_arprot`` are
+ignored. Write strobes apply to every writable field. Reserved bits read as zero. Responses:
 
 .. list-table::
    :header-rows: 1
@@ -272,9 +279,11 @@ cycle, they are served alternately, starting with the write after each reset. ``
    * - write to a read-only register
      - OKAY, no effect
    * - any access to a module window, or to a core-side register, while the core is in reset, or one
-       that was in flight when the core reset asserted
+       that was in flight when the core reset asserted. While the core is in reset every access to a
+       module window answers SLVERR, mapped word or not
      - SLVERR (2)
-   * - unmapped address, or a word of a module window that the module does not map
+   * - unmapped address, or a word of a module window that the module does not map, while the core is
+       out of reset
      - DECERR (3)
    * - write to a mapped word of a module window
      - OKAY, no effect (module windows are read-only)
@@ -319,7 +328,7 @@ Byte addresses. Registers marked *reg* are in the register domain and are reset 
      - reg
      - [3:0] window end of module m, [7:4] module m started, [11:8] module m left running or failed
        four alignments in a row, [15:12] repair applied on module m, [19:16] repair refused or dropped on
-       module m
+       module m, set by a repair's result 3, 4 or 5, never by a start
    * - 0x000C
      - ``IRQ_ENABLE``
      - RW
@@ -329,7 +338,8 @@ Byte addresses. Registers marked *reg* are in the register domain and are reset 
      - ``REPAIR_LEAD``
      - RW
      - reg
-     - [15:0] flits between the current flit and a proposed flit number (64); values below 32 act as 32
+     - [15:0] flits between the current flit and a proposed flit number (64); values below 32 act as 32,
+       and values above 0x7FFF are not allowed
    * - 0x0014
      - ``REPAIR_COMMAND``
      - RW
@@ -346,7 +356,8 @@ Byte addresses. Registers marked *reg* are in the register domain and are reset 
      - RO
      - core
      - [2m+1:2m] module m state (down 0, training 1, starting 2, running 3), [8] port aligned,
-       [9+m] module m gave up after four failed alignments
+       [9+m] module m gave up after four failed alignments, cleared when the module may train again (a
+       retrain command, link enable cleared, or no module starting or running)
    * - 0x0024
      - ``FLIT_NUMBER``
      - RO
@@ -403,7 +414,7 @@ Word addresses on the partition's register bus (``bus_addr[9:0]``).
    * - 0x021
      - ``MAP``
      - [4:0] skip0, [9:5] skip1 in force; [14:10], [19:15] pending map; [20] a map is pending;
-       [31:24] bits 7:0 of its flit number
+       [31:24] bits 7:0 of its flit number. [19:10] and [31:24] are valid only while [20] is set
    * - 0x022
      - ``WINDOW``
      - [11:0] number of the current window (its snapshot goes to entry ``number mod 64``)
@@ -444,7 +455,9 @@ Counting runs while the module is running. For each flit:
 - a CRC failure adds 1 to the module's CRC-failure count;
 - on each lane that the map skips, the spare monitor's byte errors add to the corrected count. They reach
   the counters two flits ahead of the decoded results, so the spare errors of flit n count in the window
-  that holds flit n - 2.
+  that holds flit n - 2. The spare errors of flits N and N + 1 after a start, and of up to four flits
+  after the last delivered flit at a stop, may or may not count. The spare counts of a skipped lane that
+  failed its last alignment are free.
 
 Counts saturate (corrected 8 bits, uncorrectable 4 bits, module counts 14 bits). A window lasts
 ``2^(k+4)`` running flits. On the last flit of a window the counters' values, without that flit's
@@ -491,6 +504,11 @@ and counted in ``LOG_DROPS``. Every event is either written or dropped, and none
 fewer than eight are waiting. Entry layout (32 bits): [31:27] physical lane, [26:19] magnitude,
 [18:17] codeword, [16:0] bits 16:0 of the flit number.
 
+A write of the log enable bit, setting or clearing it, applies from the first flit whose first half is
+presented at ``fab_data`` three or more cycles after the edge that presents the write response
+(``reg_bvalid``). At the partition pins it applies from the first flit whose ``payload_valid`` pulse
+comes one or more cycles after the new ``cfg_log_enable``.
+
 Classifier
 ~~~~~~~~~~
 
@@ -505,6 +523,11 @@ leave that grade alone, whether the lane is skipped or in service, until an alig
 because its counts cannot show that it is read from the wrong FIFO entry. So a lane that failed the
 alignment is never proposed for service, and a spare that failed it at link-up stays failing although
 its monitor counts are clean.
+
+A write to ``MODULE_THRESHOLD`` applies from the first window end whose last flit's first half is
+presented at ``fab_data`` one or more cycles after the edge that presents the write response. At the
+partition pins it applies from the first ``window_end`` pulse that comes one or more cycles after the
+new ``cfg_`` thresholds.
 
 ``spare_candidate`` is ``{valid, skip1[4:0], skip0[4:0]}``, in the same order as ``repair_map``. It is computed within 32 cycles after each
 window end from the map in force. Each failing lane in service, worst first (higher uncorrectable
@@ -526,15 +549,20 @@ retrains the whole port, and each start exchange sets the map on both dies.
 
 ``rst_reg_n`` alone resets the register port and every configuration register to its default. Running
 traffic continues. The AXI ready outputs are low while it is asserted. A response from the core for an
-access made before the reset is dropped. The thresholds and window length in force change to their
-defaults, so the next window end grades against them.
+access made before the reset is dropped. The configuration reaches the partitions at its defaults two
+cycles after the first rising edge of ``clk_reg_out`` at which ``rst_reg_n`` is low. Counted from that
+edge, the default window length applies from the first flit whose first half is presented at
+``fab_data`` six or more cycles after it, the default log enable from the first flit five or more
+cycles after it, and the default thresholds from the first window end whose last flit's first half is
+presented three or more cycles after it.
 
 Every ready output, and every ``fab_valid`` bit, is forced low by its reset synchronizer's output,
 which asserts at once. The paths from a reset pin to ``sb_rx_ready`` and ``fab_valid`` are timed to two
 core cycles, so no transfer is taken on any core edge that comes two cycles or more after a reset
 asserts. The paths to the register port's outputs are timed to one core cycle and that port's output
-budget. The clock divider is held only while both resets are asserted. ``rst_core_n`` must be released
-first and ``rst_reg_n`` at least four ``clk_reg_out`` cycles later.
+budget. The clock divider is held only while both resets are asserted. ``rst_core_n`` must stay asserted
+for at least three rising edges of ``clk_core``, at power-up too. It must be released first and
+``rst_reg_n`` at least four ``clk_reg_out`` cycles later.
 
 Partition ports
 ---------------

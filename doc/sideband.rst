@@ -70,7 +70,8 @@ Bits 25:16 of the repair layout are the map exactly as it appears on ``repair_ma
      - ``TRAIN_ACK``
      - training
      - either die
-     - answer to ``TRAIN_REQ``, mask zero
+     - answer to ``TRAIN_REQ``, mask zero. A ``TRAIN_ACK`` is matched by its module alone; its mask
+       and bits 25:18 are ignored
    * - 0x4
      - ``REPAIR_REQ``
      - repair
@@ -112,8 +113,8 @@ leaves the die until its answer arrives. The far die answers every request:
   the map from flit N on. Otherwise ``REFUSE``.
 
 We answer a far ``TRAIN_REQ`` with ``TRAIN_ACK`` after stopping the module (``align_start``), and the
-far die keeps sending data on the module until our ``TRAIN_ACK`` reaches it. It stops training flits
-and a scheduled switch of that module whenever it sends or receives a ``TRAIN_ACK``.
+far die keeps sending data on the module until our ``TRAIN_ACK`` reaches it. It starts training flits,
+and drops a scheduled switch of that module, whenever it sends or receives a ``TRAIN_ACK``.
 
 A die that has waited between 768 and 1,024 cycles for an answer (four ticks of a 256-cycle timer) gives
 the request up. A training request is then sent again, and a module whose repair or start was given up
@@ -142,9 +143,19 @@ x + 6 <= x + 2D - 1 - ``SYNC_DELAY`` - 3, that is 2D >= ``SYNC_DELAY`` + 10. D =
 ``SYNC_DELAY`` of up to 6. A far-die model that acts at our pins with its count taken at our pins
 presents the answer no later than p_N - 15, well before the limit.
 
+The far die decides within 24 cycles of taking a request. This follows from our side as D does. The
+sequencer takes N from a flit number two cycles old, so beat 0 of flit N is at ``phy_rx_data`` no
+earlier than 2 ``REPAIR_LEAD`` - 2 cycles after the cycle in which the request is queued, and the request
+is at our pins within 10 cycles of that (message register, skid buffer, at most four answers and three
+requests ahead). With L cycles from the far die's transmitter to our latest lane, a decision x cycles
+after the far die takes the request finds its count at most N - D if x + L <= 2 ``REPAIR_LEAD`` - 28.
+A start at ``REPAIR_LEAD`` 32 therefore meets the 24 cycles for L up to 12, and each flit of lead adds
+two cycles to L.
+
 An acknowledgement binds both dies. We never cancel a repair or start once the request has left. A
-late ``ACK`` (a far die outside the protocol) is recorded as result 5 in ``REPAIR_STATUS`` and the
-module is retrained, which also retrains it on the far die.
+late ``ACK`` comes only from a far die outside the protocol. A late ``ACK`` of a repair is recorded as
+result 5; a late ``ACK`` of a start leaves ``REPAIR_STATUS`` as it was. Either way the module is
+retrained, which also retrains it on the far die.
 
 After a ``REFUSE`` of a start we send a new ``START_REQ`` with a new N at once. After a ``REFUSE`` of a
 repair we record result 3 and, with automatic repair, the lane ranking proposes again after the next
@@ -154,8 +165,9 @@ no map pending. A candidate is computed against the map in force at its window e
 armed before a repair took effect is stale. The sequencer therefore drops an armed candidate when a
 repair or start applies, and ignores a window end that reaches it within 32 cycles after that, because
 the window's last flit may still have been read on the old map (the decoders put about ten cycles between
-the switch and the window end of a flit read just before it). It never requests the map that both dies
-last agreed for the module. Without these rules one failing lane could be repaired twice.
+the switch and the window end of a flit read just before it). The automatic repair never requests the
+map that both dies last agreed; a register command that names it is sent like any other. Without these
+rules one failing lane could be repaired twice.
 
 Queues and priorities
 ~~~~~~~~~~~~~~~~~~~~~
@@ -190,7 +202,8 @@ The outcome for every meeting of requests on one module:
        module retrains; ``REPAIR_STATUS`` shows 4 (dropped for a retrain)
    * - the far die acknowledged our repair and then sends ``TRAIN_REQ``
      - its ``ACK`` arrives first because answers go first; we load the map; the ``TRAIN_REQ`` then
-       stops the module, and the start after training sets the map explicitly
+       stops the module, and the start after training sets the map explicitly. ``REPAIR_STATUS`` shows
+       2 if flit N came before the stop, otherwise 4
    * - our ``START_REQ`` and a far ``TRAIN_REQ`` cross
      - the far die refuses the start, we answer ``TRAIN_ACK`` and align again
    * - our ``REPAIR_REQ`` or ``START_REQ`` still waits in its slot when a far ``TRAIN_REQ`` arrives
@@ -214,7 +227,7 @@ The outcome for every meeting of requests on one module:
    * - a repair command whose map is not ``skip0 < skip1 <= 17``
      - taken and recorded as result 3 without a message
    * - an ``ACK`` that arrives too late to load the map before flit N
-     - result 5, and the module is retrained
+     - result 5 for a repair, ``REPAIR_STATUS`` unchanged for a start; the module is retrained
 
 Training
 --------
@@ -227,7 +240,10 @@ the flit number that most of the lanes 0 and 1 in that span agree on. The phase 
 marker reaches the partition pins together with its ``flit_sync``, and that ``flit_sync`` carries
 ``align_point`` to every module whose exchange is complete. The upper 16 bits of the flit number restart
 at zero. Lanes that were not measured, dead lanes among them, do not hold the port back. They fail the
-alignment or pass it on their own, and a module without lock is aligned alone later.
+alignment or pass it on their own, and a module without lock is aligned alone later, provided its lanes
+arrive no later than the port's latest measured arrival. A module whose lanes arrive later fails its
+alignments, gives up, and joins at the next port measurement, which comes once no module is starting
+or running.
 
 While the port keeps its measured phase (see below), a module that trains is aligned alone to the
 port's phase. After its training exchange, the flit counter skips the next flit whose number is a multiple of
@@ -317,7 +333,7 @@ the lock is back.
    * - down (0)
      - after a core reset, during the quiet time, or stopped while link enable is clear
    * - training (1)
-     - training exchange, alignment
+     - training exchange, alignment, or waiting for lock after the quiet time
    * - starting (2)
      - start exchange, waiting for flit N
    * - running (3)
