@@ -690,3 +690,66 @@ figures are the "first build" below.
        hold.
      - ``make flat-timing`` of the release 1.3 record run (+49.8 ps, fabric outputs +80.7 ps) and
        ``make flat-timing-selftest`` (floors of 1,000 ps fail)
+
+Faults found in the RTL and constraints of release 1.3
+------------------------------------------------------
+
+A reading of the RTL of release 1.3 against the specification found five functional faults and one
+constraint that timed nothing in the functional mode. Each was shown with the input below. The RTL and
+the constraints were mended at the cause, and each RTL fault has a bench test that fails on the RTL of
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 55
+     - Lanes 16 and 17 of module 0 arrive one cycle past the deskew window and fail the alignment, which
+       the default map skips. At the next window end both are graded good from their clean spare
+       monitor counts, the automatic repair proposes (3, 11) for two failing data lanes, and from flit N
+       every codeword holds two bad symbols.
+     - serious
+     - A window end leaves the grade of a lane that failed the last alignment alone, skipped or in
+       service, so it stays failing until an alignment passes it.
+     - bench run ``test=link_faults``, part "spares that failed the alignment"
+   * - 56
+     - A far ``TRAIN_REQ`` arrives while a module waits for its lone alignment. The module stays in
+       alignment, the boundary marked before the new exchange is kept, and ``START_REQ`` leaves 8 to 30
+       cycles after our ``TRAIN_ACK``.
+     - minor
+     - The sequencer withdraws its alignment request while a ``TRAIN_ACK`` is owed, so the flit counter
+       starts its 16-flit wait again from our answer.
+     - bench run ``test=retrain``, part "far TRAIN_REQ in a lone wait" (three offsets)
+   * - 57
+     - A module without lock whose lanes carry marker words keeps the quiet count that opens the port's
+       observation at zero, so the three locked modules are never measured.
+     - serious
+     - Marker words count only on the lanes of a module with lock.
+     - bench run ``test=link_faults``, part "marker words on a module without lock"
+   * - 58
+     - One lane stuck on ``0xA5C3`` from power-up shows a marker in every cycle, so no observation ever
+       opens and the port never comes up.
+     - serious
+     - A marker word counts only where the lane's previous word was not one, as a real marker never
+       follows another on its lane. The stuck lane fails its module's alignment and is spared.
+     - bench run ``test=link_faults``, part "lane frozen on the marker word"
+   * - 59
+     - Our ``REPAIR_REQ`` is withdrawn unsent by a far ``TRAIN_REQ``. ``REPAIR_STATUS`` keeps result 1
+       (pending) for good and no interrupt is raised.
+     - minor
+     - The withdrawal records result 4 and raises ``IRQ_STATUS`` [16+m].
+     - bench run ``test=cross``, part "repair withdrawn unsent"
+   * - 60
+     - In the functional mode a reset reaches ``sb_rx_ready``, ``fab_valid`` and the register outputs
+       through the second synchronizer stage's clear, an arc that the timer skips by default, so the
+       bounds on those paths matched only the test bypass.
+     - minor
+     - The top's constraints enable the timer's preset and clear arcs, so layout, sign-off, flat timing
+       and the hand-off time those paths.
+     - sign-off's functional timing report (paths from both reset pins through
+       ``u_second/QN``, met)

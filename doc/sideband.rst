@@ -199,7 +199,8 @@ The outcome for every meeting of requests on one module:
      - outcome
    * - our ``REPAIR_REQ`` and a far ``TRAIN_REQ`` cross
      - the far die refuses the repair (its own retrain is pending), we answer ``TRAIN_ACK`` and the
-       module retrains; ``REPAIR_STATUS`` shows 4 (dropped for a retrain)
+       module retrains; ``REPAIR_STATUS`` shows 4 (dropped for a retrain), or 3 when the ``REFUSE``
+       arrives before the far ``TRAIN_REQ``
    * - the far die acknowledged our repair and then sends ``TRAIN_REQ``
      - its ``ACK`` arrives first because answers go first; we load the map; the ``TRAIN_REQ`` then
        stops the module, and the start after training sets the map explicitly. ``REPAIR_STATUS`` shows
