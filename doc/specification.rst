@@ -300,8 +300,10 @@ Clocks
      - 5 ns
      - scan shift; ``clk_reg`` follows ``clk_core`` through the test bypass
 
-``clk_core`` enters at the middle of the north edge and runs down a trunk in the spine. The tree taps
-each partition's clock pin at the middle of its spine edge. Clock buffers in front of that pin bring the
+``clk_core`` enters at the middle of the north edge and runs down a trunk in the spine. Every tree is
+built balanced, with its skew bounded at 5% of the core period (44 ps), the spread about their mean that
+sign-off allows the registers on port paths. The tree taps each partition's clock pin at the middle of
+its spine edge. Clock buffers in front of that pin bring the
 partition's mean register arrival, its pin's arrival plus the insertion delay of its timing view, to
 within half a buffer (about 18 ps at the slow corner) of the mean of its own stations, because those
 registers launch and capture at its pins. ``clk_reg`` starts one divider delay
