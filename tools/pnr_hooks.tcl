@@ -8,9 +8,8 @@ proc hook_after_load {} {
 # slew at the typical corner, and the tree is built at the slow one, where slews run about 40% longer:
 # 28 leaf pins reached 65 ps at typical with the libraries' own limit, so the leaves aim at 70 ps slow.
 # The skew bound is 5% of the core period, the spread about their mean that sign-off allows the
-# registers on port paths. At 30 ps the bound left the builder no room beside its reserve for routing,
-# and on the netlist of the five RTL fixes it built the partition's tree two levels deeper, with 638
-# buffers for the 397 of the netlist before and 0.59 mW more.
+# registers on port paths. A tighter bound leaves the builder no room beside its reserve for routing,
+# and it can then build a tree two levels deeper, with half as many buffers again.
 proc hook_cts_options {} {
   upvar #0 cts_options options
   lappend options -max_skew 44 -max_sink_slew 70
