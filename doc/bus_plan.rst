@@ -93,26 +93,27 @@ copy's clock pin counts to the spine side, because the partition's sign-off star
 .. include:: bus_tables.inc
 
 Every bus meets setup and hold flat, in both modes and at both corners, and both sides of every
-partition budget are positive everywhere. The worst functional setup of a bus is +57.8 ps, from the
+partition budget are positive everywhere. The worst functional setup of a bus is +67.3 ps, from the
 control station to the sequencer and register port, and the fabric output register to the north pins
-keeps +80.7 ps. The worst of the whole flat design is +49.8 ps, inside the sparing sequencer. The fabric
+keeps +95.3 ps. The worst of the whole flat design is +49.3 ps, inside the flit counter. The fabric
 outputs are counted against a reference register near the mean of every register, the partitions'
 included, and the top's routed stage allows for that with its output lead (*Constraints*, Repair
-margins). Hold is tightest at the PHY boundary register (+2.4 ps at the fast corner, +2.6 ps in the
-shift mode, on ``phy_rx_data[1050]``), and the thinnest budget side is the payload's hold on the spine
-side, +1.4 ps at the slow corner (module 1). These figures are from the record run of release 1.3.
+margins). Hold is tightest on a scan hop from the PHY boundary register into payload station 1 (+7.2 ps
+at the fast corner in both modes), and the thinnest budget side is the hold of the control outputs on
+the partition side, +4.7 ps at the fast corner (module 1, ``repair_applied``). These figures are from
+the record run of commit 5035d25.
 
 The station table gives each station register's distance to its pin. The lane station's hop into the
-partition takes 7.28 mm of wire in all and keeps 466.0 ps of setup. The far pair's 250 um lie in the
+partition takes 7.40 mm of wire in all and keeps 496.5 ps of setup. The far pair's 250 um lie in the
 hop from the PHY boundary register to the lane station, which runs mostly on M3, M5 and M7, takes about
-three nets per bit (3,480 nets for 1,156 bits) and keeps 214.4 ps of setup at the slow corner (module 3).
-Each partition's registers are clocked 9.9 to 15.5 ps before its stations' mean at the slow corner in flat timing.
+three nets per bit (3,424 nets for 1,156 bits) and keeps 267.4 ps of setup at the slow corner (module 2).
+Each partition's registers are clocked 3.8 to 14.5 ps after its stations' mean at the slow corner in flat timing.
 
 In release 1.0 the far pair's stations sat in the near pair's half of the die, and the spine overran
 the lane budget by 88.5 ps. The status and register bus outputs went from a spine side of +34.4 ps to
 -24.4 ps in the first trial of the new placement, because the return from module 0 to the register
 bridge grew by 47 ps of wire and the bridge's clock came 32 ps earlier, and their share went from 50%
-to 55%. The sideband input and the PHY pins to the boundary register keep +114.4 and +205.1 ps. *Constraints* gives each budget's derivation.
+to 55%. The sideband input and the PHY pins to the boundary register now keep +74.9 and +129.4 ps. *Constraints* gives each budget's derivation.
 
 Running the check
 -----------------

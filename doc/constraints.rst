@@ -176,7 +176,7 @@ wires.
 The margins do not cover the budget split for the partition's outputs. Flat timing splits the output
 hold budgets against the late arrival of the partition's reference register, and there the outputs
 held about 32 ps less than the partition's own timing of the same budget shows. The 538 registers that
-launch into the payload and control outputs are therefore clocked two clock buffers late (about 77 ps
-at the slow corner and 39 ps at the fast), which sign-off's clock check allows for them as listed
+launch into the payload and control outputs are therefore clocked two clock buffers late (about 75 ps
+at the slow corner and 38 ps at the fast), which sign-off's clock check allows for them as listed
 offsets. In the spine the PHY and sideband receive inputs, whose hold needs 40 to 54 ps against the
 input budgets' minimum of 0, take the kit's largest delay cell as their port buffer.

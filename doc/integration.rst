@@ -132,8 +132,8 @@ The partition ``rx_module`` has budgets of its own, which the spine keeps at eve
 and at both corners (*Spine bus plan*, section *Flat slack*, and ``make bus-tables``, which fails on a
 negative side). A team that places ``rx_module`` elsewhere must keep them too. They count from the
 partition's own mean clock arrival. The registers behind the payload and status outputs are clocked
-about 77 ps (slow corner) and 39 ps (fast) after that mean, so the outputs change well after the budget's
-minimum, and the SRAMs are clocked 14 to 23 ps ahead of the registers that write into them. The timing
+about 75 ps (slow corner) and 38 ps (fast) after that mean, so the outputs change well after the budget's
+minimum, and the SRAMs are clocked 20 and 74 ps ahead of the registers that write into them. The timing
 views carry both, so a top built on the views sees the outputs' later clock-to-output.
 
 .. list-table::

@@ -45,7 +45,7 @@ Cell counts
 The requirements plan about 110,000 cells and eight SRAMs as placed, which the limits share as about
 24,000 cells for each partition and about 14,000 for the spine. ``DESKEW_DEPTH`` was set to 7 at the
 first synthesis to bring the partition nearest its share, and it stays there. The synthesized netlists
-come to 113,934 cells for the whole die, and the layout adds the cells that the plan did not count:
+come to 114,757 cells for the whole die, and the layout adds the cells that the plan did not count:
 repair and port buffers, hold cells and the clock trees. The spine grew by about 3,600 synthesized cells
 with the link-up measurement and the sparing rules (*Sideband protocol*, Training). In release 1.1 the far
 pair's lanes run the spine's length between the PHY boundary register and their stations, which added
@@ -53,9 +53,9 @@ about 1,200 repeaters to the spine. The sequencer fixes after release 1.1 (*Desi
 added about 230 synthesized cells to the spine. Release 1.2 still padded 17,150 hold cells, 3,769 in each
 partition, many of them on the SRAMs' inputs. With hold repair at its causes (SRAMs clocked ahead of
 their writers, late output registers, delay-cell port buffers on the PHY lanes, repair of the ends that
-miss only) the die has 6,318. The spine's synthesized count moves by a few hundred cells when the
-partition's timing views change, with no change of RTL. We therefore plan on about 27,100 placed cells
-for each partition, 26,500 for the spine and 135,000 for the whole die, with the eight SRAMs. The
+miss only) the die has 6,359. The spine's synthesized count moves by a few hundred cells when the
+partition's timing views change, with no change of RTL. We therefore plan on about 27,400 placed cells
+for each partition, 26,300 for the spine and 135,700 for the whole die, with the eight SRAMs. The
 partition's outline does not move, since it was sized from cell area at 52% utilization.
 
 The counts come from ``make cell-count`` on the final layouts. A synthesized cell keeps its name
@@ -75,49 +75,49 @@ logic function and are left out of the placed count.
      - about 14,000
      - about 110,000
    * - after synthesis
-     - 23,604
-     - 19,518
-     - 113,934
+     - 23,768
+     - 19,685
+     - 114,757
    * - synthesized cells kept in the layout
-     - 23,335
-     - 19,372
-     - 112,712
+     - 23,337
+     - 19,612
+     - 112,960
    * - scan-out buffers
      - 5
-     - 8
-     - 28
+     - 7
+     - 27
    * - port buffers
      - 933
      - 2,285
      - 6,017
    * - design and timing repair
-     - 937
-     - 3,672
-     - 7,420
+     - 1,082
+     - 3,595
+     - 7,923
    * - clock tree
-     - 467
-     - 378
-     - 2,246
+     - 525
+     - 326
+     - 2,426
    * - hold repair
-     - 1,382
-     - 790
-     - 6,318
+     - 1,475
+     - 459
+     - 6,359
    * - placed
-     - 27,059
-     - 26,505
-     - 134,741
+     - 27,357
+     - 26,284
+     - 135,712
    * - tap and end cells
      - 1,607
      - 3,152
      - 9,580
    * - placed with taps and SRAMs
-     - 28,668 (2 SRAMs)
-     - 29,661
-     - 144,329 (8 SRAMs)
+     - 28,966 (2 SRAMs)
+     - 29,440
+     - 145,300 (8 SRAMs)
    * - fill and decap
-     - 38,165
-     - 66,569
-     - 219,229
+     - 38,492
+     - 66,441
+     - 220,409
 
 Partition pipeline
 ------------------
@@ -311,9 +311,10 @@ after ``clk_core``, so the paths from ``clk_core`` to ``clk_reg`` need hold marg
 
 Inside the partition two groups of sinks are clocked apart from the tree's balanced arrival on purpose.
 Each SRAM has a clock buffer of its own on the tree net that clocks it closest to 40 ps ahead of the
-registers that write into it (14 to 23 ps ahead at the slow corner as built), because its inputs need
-50 ps of hold. The 538 registers behind the payload and status outputs sit behind two clock buffers of
-their own on each leaf, about 77 ps (slow) and 39 ps (fast) after the mean, so that the outputs hold
+registers that write into it, because its inputs need 50 ps of hold. As built, at the slow corner, the
+snapshot memory is 20 ps ahead and the event log memory 74 ps, since the nearest net to a 40 ps lead
+for the latter is the tree's root. The 538 registers behind the payload and status outputs sit behind
+two clock buffers of their own on each leaf, about 75 ps (slow) and 38 ps (fast) after the mean, so that the outputs hold
 past their budgets without delay cells in the data path. *Constraints* (Repair margins) gives the
 reasons.
 

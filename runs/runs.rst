@@ -410,3 +410,43 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - DEFs byte-identical to the record run's
      - ``2026-12-24-release-1.3.rst``
+   * - RTL fixes, first build, tree skew bound 30 ps (working build)
+     - rx_module
+     - final
+     - sign-off +104.8
+     - 0
+     - sign-off +7.9
+     - not kept
+     - not kept
+     - 52.1%, over the target; 20.83 mW, over the goal
+     - ``2026-12-25-rtl-faults.rst``
+   * - RTL fixes, first build, tree skew bound 30 ps (working build)
+     - d2drx
+     - final
+     - sign-off +51.3 (flat +23.0, under the floor)
+     - 0
+     - sign-off +7.2
+     - not kept
+     - not kept
+     - 4,519.0 um2, over the goal; a budget side at -2.4
+     - ``2026-12-25-rtl-faults.rst``
+   * - RTL fixes, tree skew bound 44 ps, record run of 5035d25 (clean checkout)
+     - rx_module
+     - route, eco, final
+     - +80.0 (sign-off +93.7)
+     - 0
+     - +8.1 (sign-off +8.0)
+     - 1 edge
+     - 0
+     - 4,681.0 um2, 51.8%, 1,475 hold cells
+     - ``2026-12-25-rtl-faults.rst``
+   * - RTL fixes, tree skew bound 44 ps, record run of 5035d25 (clean checkout)
+     - d2drx
+     - route, eco, final
+     - +26.2 with the lead (sign-off +49.6, flat +49.3)
+     - 0
+     - +7.1 (sign-off +6.9, flat +7.2)
+     - 14 before detailed routing
+     - 0
+     - 4,301.8 um2, 459 hold cells
+     - ``2026-12-25-rtl-faults.rst``
