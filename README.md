@@ -7,17 +7,17 @@ lane grades, trades repair and retrain requests with the far die over a sideband
 54-byte payloads per cycle on an 864-bit fabric stream. The top level `d2drx` is the spine; it places
 four copies of the hardened partition `rx_module`.
 
-![d2drx routed, cells coloured by unit: lane stations cyan, payload stations red and control stations purple in columns beside each partition's pin band, the PHY boundary register blue at the south edge (record run of commit 70df755, 2026-12-24)](runs/2026-12-24-release-1.3-top.png)
+![d2drx routed, cells coloured by unit: lane stations cyan, payload stations red and control stations purple in columns beside each partition's pin band, the PHY boundary register blue at the south edge (record run of commit 5035d25, 2026-12-25)](runs/2026-12-25-rtl-faults-top.png)
 
-Release 1.3 fixes hold repair at its causes, which release 1.2 (commit 3eb1791, tag `release-1.2`) left
-as its largest layout overhead (`runs/2026-12-24-hold-recovery.rst`): each SRAM is clocked ahead of its
-writers, the partition's output registers are clocked late, the PHY lanes' port buffers are delay cells,
-repair pads only the ends that miss its margin, and the top's routed stage meets flat timing's reference
-for its output budgets. Hold cells on the die fell from 17,150 to 6,318 and the partition's utilization
-from 53.4% to 51.7%, and both levels meet their new area and power goals. The record run of commit
-70df755 from a clean checkout gave SIGNOFF PASS at both levels with every own check passing
-(`runs/2026-12-24-release-1.3.rst`), and the release run of commit e5e1e42, tagged `release-1.3`,
-passed as well. The figures below are from those runs unless a row names another.
+This revision mends five functional faults of release 1.3 (commit e5e1e42, tag `release-1.3`) and one
+constraint that timed nothing in the functional mode (*Design review* rows 55 to 60): a spare that
+failed the alignment was graded good again and could be repaired into service, a far `TRAIN_REQ` did not
+restart a lone alignment's wait, marker words on a module without lock or on one stuck lane kept the port
+from being measured, a withdrawn repair stayed pending, and the reset pins' functional paths to the
+ready and valid outputs ran through an arc that the timer skipped. Both levels were laid out again from
+the mended RTL, with the tree builder's skew bound at 5% of the core period
+(`runs/2026-12-25-rtl-faults.rst`). The record run of commit 5035d25 from a clean checkout gave SIGNOFF
+PASS at both levels with every own check passing. The figures below are from that run.
 
 ## Targets and results
 
@@ -26,19 +26,19 @@ estimates.
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
-| core clock | 1.125 GHz (888.9 ps) | rx_module setup +101.6 ps, hold +8.2 ps; d2drx setup +53.9 ps, hold +6.3 ps; both modes, every corner | `runs/signoff.csv` |
+| core clock | 1.125 GHz (888.9 ps) | rx_module setup +93.7 ps, hold +8.0 ps; d2drx setup +49.6 ps, hold +6.9 ps; both modes, every corner | `runs/signoff.csv` |
 | register clock | 562.5 MHz, divided and synchronous | generated in the spine, timed with clk_core | `constraints/d2drx_clocks.sdc` |
 | scan shift | 200 MHz, full scan | every chain shifts at both levels (8 per partition; 40 at the top, 32 of them through the partitions) | `make checks` |
 | throughput | 2,000 flits per 1,000 cycles | 2,000 (bench, `test=workload`) | `runs/signoff.csv` |
 | latency | at most 18 cycles, same for all modules | 13 cycles for every module in every run that checks it, on the RTL and both levels' final netlists | *Specification*, Latency |
-| cells as placed | about 110,000 and 8 SRAMs | 113,934 synthesized, 134,741 placed, 6,318 of them hold repair (whole die, see Cell counts) | `make cell-count` |
-| partition utilization | 52% | 51.7% routed (SRAMs and taps included) | `scripts/check_utilization.py` |
+| cells as placed | about 110,000 and 8 SRAMs | 114,757 synthesized, 135,712 placed, 6,359 of them hold repair (whole die, see Cell counts) | `make cell-count` |
+| partition utilization | 52% | 51.8% routed (SRAMs and taps included) | `scripts/check_utilization.py` |
 | channel between partitions | at most 12 um | 9.72 um | `scripts/check_channel.py` |
-| SLVT share | at most 32% of cells | 3.0% (rx_module), 4.4% (whole die) | `scripts/check_slvt_share.py` |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.50%, top 1.68% from 49 bump sites per rail (estimates) | `runs/signoff.csv` |
-| power | goals of 20.3 and 101.5 mW | rx_module 20.28 mW, d2drx 101.09 mW with four partitions (estimates) | `runs/signoff.csv` |
-| port budget for each partition | a budget each | six budget groups, both sides positive at every copy, in both modes and at both corners (worst 1.4 ps, payload hold on the spine side) | `make bus-tables`, *Spine bus plan* |
-| flat timing of both levels | setup and hold met | met in both modes at both corners, above this release's floors of +40 ps setup and +1 ps hold: functional setup +49.8 ps (slow), hold +2.4 ps (fast); shift hold +2.6 ps | `make flat-timing` |
+| SLVT share | at most 32% of cells | 2.6% (rx_module), 3.4% (whole die) | `scripts/check_slvt_share.py` |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%, top 1.68% from 49 bump sites per rail (estimates) | `runs/signoff.csv` |
+| power | goals of 20.3 and 101.5 mW | rx_module 20.27 mW, d2drx 100.77 mW with four partitions (estimates) | `runs/signoff.csv` |
+| port budget for each partition | a budget each | six budget groups, both sides positive at every copy, in both modes and at both corners (worst 4.7 ps, the control outputs' hold on the partition side) | `make bus-tables`, *Spine bus plan* |
+| flat timing of both levels | setup and hold met | met in both modes at both corners, above the floors of +40 ps setup and +1 ps hold: functional setup +49.3 ps (slow), hold +7.2 ps (fast); shift hold +7.2 ps | `make flat-timing` |
 
 ## Cell counts
 
@@ -48,9 +48,9 @@ copies of the partition. `make cell-count` writes the breakdown by layout stage 
 
 | level | planned | synthesized | placed | placed with taps and SRAMs |
 | --- | --- | --- | --- | --- |
-| rx_module, each | about 24,000 | 23,604 | 27,059 | 28,668 |
-| d2drx, spine only | about 14,000 | 19,518 | 26,505 | 29,661 |
-| whole die | about 110,000 and 8 SRAMs | 113,934 | 134,741 | 144,329 (8 SRAMs) |
+| rx_module, each | about 24,000 | 23,768 | 27,357 | 28,966 |
+| d2drx, spine only | about 14,000 | 19,685 | 26,284 | 29,440 |
+| whole die | about 110,000 and 8 SRAMs | 114,757 | 135,712 | 145,300 (8 SRAMs) |
 
 ## RTL freeze and outline
 
@@ -60,9 +60,11 @@ repair per failed lane in automatic mode (*Design review* rows 17 to 32, record
 f99cdd4, for the interrupt at failed alignments and for the port's measured phase (rows 38 to 45, record
 `runs/2026-12-23-link-up-cases.rst`). Each sequencer change follows a reading by a reviewer with no part in
 it: the first was read before it was written, the other two are the fixes that the readings proposed,
-and the first of those was read again once written. Commit c136390 changed two RTL comments only. An RTL change needs a reason from a report, a review or a
-failing test. The outlines did not move, and they are the die-area goals of the specification's limits
-(13,300 um2 and 76,860 um2):
+and the first of those was read again once written. Commit c136390 changed two RTL comments only.
+Commit 98fd18e mends five functional faults in the classifier, the sequencer and the marker detectors
+(rows 55 to 59, record `runs/2026-12-25-rtl-faults.rst`), each with a bench test that fails on the RTL
+before it. An RTL change needs a reason from a report, a review or a failing test. The outlines did not
+move, and they are the die-area goals of the specification's limits (13,300 um2 and 76,860 um2):
 
 | level | die (um) | core (um) |
 | --- | --- | --- |
@@ -74,19 +76,24 @@ spine width and the channel in `flow/d2drx.tcl`.
 
 ## Status
 
-Release 1.3 is commit e5e1e42 (tag `release-1.3`). Its release run, `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` on a clean checkout, exited 0 with SIGNOFF PASS at both levels, after the
-record run of commit 70df755 (`runs/2026-12-24-release-1.3.rst`).
+The record run, `make signoff THREADS=8` (record mode) on a clean checkout of commit 5035d25, took 96
+minutes and exited 0 with SIGNOFF PASS at both levels (`runs/2026-12-25-rtl-faults.rst`). Its figures
+are in `runs/signoff.csv`. The last release is still release 1.3 (commit e5e1e42, tag `release-1.3`);
+no release run has judged this revision.
 
 | level | verdict | checks | coverage (lines, branches) | mutants (all, control) |
 | --- | --- | --- | --- | --- |
-| rx_module | SIGNOFF PASS | 29 pass | 99.8%, 97.7% | 27 of 30, 20 of 20 |
-| d2drx | SIGNOFF PASS | 30 pass | 98.7%, 95.7% | 28 of 30, 19 of 20 |
+| rx_module | SIGNOFF PASS | 27 pass, lock passed in a run of its own | 99.8%, 97.7% | 27 of 30, 20 of 20 |
+| d2drx | SIGNOFF PASS | 29 pass | 98.8%, 95.8% | 28 of 30, 19 of 20 |
 
-Every own check passed in both runs: scan shift through every chain, SLVT share, utilization, channels,
-clock report, flat timing with its floors, the budget check with its self-test, the four-state reset
-check, the hold cell ceiling and the hand-off read-back. `signoff/pending` is empty. CI last passed at
-the landing of commit 01edd76; the commits of release 1.3 after it are judged at this landing.
+Every own check passed in that run: scan shift through every chain, SLVT share, utilization, channels,
+clock report, flat timing with its floors, the budget check, the four-state reset check, the hold cell
+ceiling and the hand-off read-back. `signoff/pending` is empty. The bench test added after that run
+(commit be9ea4f, every lane frozen on the marker word) changes only the testbench. Sign-off's function
+checks on it (`make function`) passed at both levels: bench, coverage at 99.8% and 97.7% (partition)
+and 98.8% and 95.8% (top), and mutants at the top 28 of 30 and 19 of 20, the figures in the table
+(`runs/excerpts/2026-12-25-function-be9ea4f.txt`). The record run itself had 27 of 30 at the top.
+CI last passed at the landing of commit f78c3a2; these commits are judged at this landing.
 
 Hand-off: `make handoff` (part of `make signoff`) writes the GDS, LEF, Liberty, netlists, SPEF,
 standalone constraints and reports of both levels to `build/handoff`, and reads each view back with the
@@ -139,20 +146,31 @@ Found by the tests and by reading:
   with and without the fault. Run on lane 0 of module 0 after lane 1 of module 3 (`0 7`), the same
   model finds 2,540 differing cases, and the votes of `test=link_faults` catch that fault.
 - The top's drop analysis loads each partition's power at one point, not over its supply pins.
-- The thinnest budget side is the payload's hold on the spine side, 1.4 ps at the slow corner
-  (module 1, `payload_error`). The top's repair times the partitions by their views, in which the late
-  output registers hold far past the budget, so it pads the station hops only where the views ask.
+- The thinnest budget side is the hold of the control outputs on the partition side, 4.7 ps at the
+  fast corner (module 1, `repair_applied`).
 - Flat timing counts the top's port budgets from a reference register near the mean of all registers,
   the partitions' included, about 64 ps earlier than the spine's own mean. The top's routed stage makes
   up for it with a fixed output lead of 65 ps, a figure measured on one build (*Constraints*, Repair
   margins), not computed by the flow, so a layout that moves the die's mean arrival needs it measured
   again. The lead applies to outputs only; flat hold on the inputs is not given the same allowance.
-- Flat hold is +2.4 ps in the functional mode and +2.6 ps in the shift mode at the fast corner, on a PHY
-  lane into the boundary register, against a floor of +1 ps.
+- Flat hold is +7.2 ps at the fast corner in both modes, on a scan hop from the PHY boundary register
+  into payload station 1, against a floor of +1 ps.
 - The late output registers move hold need onto their own inputs and onto the scan hops into them, and
   the scan chains were not reordered.
-- The partition's lane inputs still take 343 hold cells a copy. A delay-cell port buffer there made
+- The partition's lane inputs still take 380 hold cells a copy. A delay-cell port buffer there made
   things worse, and an early clock branch for their registers was not tried.
+- The event log memory is clocked 74 ps ahead of its writers at the slow corner, not the planned 40 ps,
+  because the tree net nearest that lead is the root's. Its writers' setup pays for it.
+- The tree builder's depth follows the netlist. With a skew bound of 30 ps the partition of the RTL
+  fixes got a tree two levels deeper, with 0.59 mW more. At 44 ps it builds one like the earlier
+  netlist's, but nothing else steers it, so a later netlist needs its clock-buffer count and the
+  partition's power checked again.
+- A far `TRAIN_REQ` whose exchange completes while the port is being measured, before the measurement
+  loads the flit counter, leaves the module aligned at the port's point, which can come less than 16
+  flits after that exchange. The restart of the wait covers lone alignments only. Found by reading; no
+  run covers it.
+- The bench's reference model holds a lane spared at a start failing only until the next core reset,
+  not until an alignment passes it. No current test needs more.
 - The kit has no layout of its SRAMs, so their cells in the hand-off GDS are empty placeholders, and
   chip assembly must merge the memories' own layout in.
 
