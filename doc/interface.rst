@@ -164,8 +164,8 @@ consecutive cycles: payload bytes 0 to 26 in the first and 27 to 53 in the secon
 ``fab_data[m*216 +: 216]`` with byte b of the half at bits ``8*b +: 8``. ``fab_valid[m]`` is high
 in both cycles for a running module and low for any other. ``fab_last`` is high in the second
 cycle of every pair, whether or not any module is running, and ``fab_error[m]`` is valid with it.
-``fab_last`` follows the port's flit phase, which a port measurement may move by one cycle, and is low
-during a core reset.
+``fab_last`` follows the port's flit phase, which a port measurement may move by one cycle. It
+may take either value from the assertion of a core reset until ten cycles after its release.
 A running module fills every pair of cycles, so the stream moves 4 halves of 27 bytes per cycle
 (two full payloads).
 
