@@ -359,6 +359,7 @@ module d2drx (
   lane_marker_detect u_marker_detect_0 (
     .clk_core           (clk_core),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .lane_data          (boundary_data[287:0]),
     .lane_ready         (boundary_ready[0]),
     .marker             (marker[0])
@@ -444,6 +445,7 @@ module d2drx (
   lane_marker_detect u_marker_detect_1 (
     .clk_core           (clk_core),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .lane_data          (boundary_data[575:288]),
     .lane_ready         (boundary_ready[1]),
     .marker             (marker[1])
@@ -529,6 +531,7 @@ module d2drx (
   lane_marker_detect u_marker_detect_2 (
     .clk_core           (clk_core),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .lane_data          (boundary_data[863:576]),
     .lane_ready         (boundary_ready[2]),
     .marker             (marker[2])
@@ -614,6 +617,7 @@ module d2drx (
   lane_marker_detect u_marker_detect_3 (
     .clk_core           (clk_core),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .lane_data          (boundary_data[1151:864]),
     .lane_ready         (boundary_ready[3]),
     .marker             (marker[3])

@@ -753,8 +753,10 @@ module sparing_sequencer #(
         end
     end
 
+    // A TRAIN_ACK still owed to a module with lock drops measure, so the flit counter's 32-cycle wait
+    // starts again from that exchange even when the measurement was already under way.
     assign measure_ready = !port_aligned & link_enable & (busy == 4'd0) & (align_wait == 4'd0)
-                           & (aligning != 4'd0) & (waiting == 4'd0);
+                           & (aligning != 4'd0) & (waiting == 4'd0) & ((answer_owed & phy_rx_ready) == 4'd0);
 
     always_comb begin
         lone_failure = 1'b0;
