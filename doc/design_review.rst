@@ -735,8 +735,8 @@ release 1.3.
      - One lane stuck on ``0xA5C3`` from power-up shows a marker in every cycle, so no observation ever
        opens and the port never comes up.
      - serious
-     - A marker word counts only where the lane's previous word was not one, as a real marker never
-       follows another on its lane. The stuck lane fails its module's alignment and is spared.
+     - A marker word counts only where the lane showed none in the previous ``DESKEW_DEPTH`` cycles
+       (row 62). The stuck lane fails its module's alignment and is spared.
      - bench run ``test=link_faults``, part "lane frozen on the marker word"
    * - 59
      - Our ``REPAIR_REQ`` is withdrawn unsent by a far ``TRAIN_REQ``. ``REPAIR_STATUS`` keeps result 1
@@ -753,3 +753,37 @@ release 1.3.
        and the hand-off time those paths.
      - sign-off's functional timing report (paths from both reset pins through
        ``u_second/QN``, met)
+
+Faults found in the mends of those faults
+-----------------------------------------
+
+A reading of the mended RTL found two more cases of the faults in rows 56 and 58. Each was shown with the input
+below, mended at the cause, and given a bench test that fails on the RTL before the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 61
+     - After the link-up exchanges the far die sends ``TRAIN_REQ`` for module 0, and we answer 12 cycles
+       after the last exchange. The measurement already under way opens on a train 26 cycles after our
+       ``TRAIN_ACK``, so a word sent before the far die's training flits could still be counted, and
+       ``START_REQ`` leaves 74 cycles after it.
+     - minor
+     - A ``TRAIN_ACK`` owed to a module with lock holds the measurement off, so its 32-cycle wait starts
+       again from our answer.
+     - bench run ``test=retrain``, parts "far TRAIN_REQ of module 0" and "of module 3" (our answer
+       before the wait would end, and inside an observation already open)
+   * - 62
+     - From power-up lane 3 of module 0 reads ``0xA5C3`` and ``0xFB00`` in turn, as a lane stuck on one
+       training flit. Its marker word counts every other cycle under the previous-word rule, no
+       observation ever opens, and ``LINK_STATUS`` still reads 0x55 12,000 cycles later.
+     - serious
+     - A marker word counts only where its lane showed none in the previous ``DESKEW_DEPTH`` cycles, since
+       a real marker comes 32 cycles after the last one on its lane.
+     - bench run ``test=link_faults``, parts "repeating a marker every 2, 3 and 7 cycles"

@@ -183,12 +183,19 @@ The port keeps one flit phase and one 32-bit flit number for all modules. A flit
 to the cycle in which every lane of every module reads that flit's beat 0 out of its deskew FIFO.
 
 At link-up the spine watches the lane words that it registers beside each partition. A marker word
-counts there only on a lane of a module with lock, and only where the lane's previous word was not a
-marker word. A real marker never follows another on its lane, since it follows beat 1 of a training flit,
-so a lane stuck on ``0xA5C3`` counts once and then never again. The measurement starts 32 cycles after
-the last training exchange of the modules that have lock is complete, so that no word sent before the
-far die's training flits is still on its way. The first counted marker word that follows
-``DESKEW_DEPTH`` cycles without one, so the head of a marker train, then opens an observation of 32 +
+counts there only on a lane of a module with lock, and only where the lane showed no marker word in the
+previous ``DESKEW_DEPTH`` cycles. A real marker comes 32 cycles after the last one on its lane, so a lane
+stuck on ``0xA5C3``, or repeating the words of a training flit every ``DESKEW_DEPTH`` cycles or less,
+counts once and then never again. The measurement starts 32 cycles after the last training exchange of
+the modules that have lock is complete, so that no word sent before the far die's training flits is
+still on its way. A far ``TRAIN_REQ`` for a module with lock stops a measurement that is waiting or
+observing, and the 32 cycles start again from the cycle in which our ``TRAIN_ACK`` enters the transmit
+port, which is its first cycle on ``sb_tx_valid`` unless ``sb_tx_ready`` holds the port. Only a
+``TRAIN_REQ`` taken on the sideband in the last four cycles before the flit number is set is too late to
+stop it, and its module is then aligned alone (see *Sideband protocol*, Training).
+
+The first counted marker word that follows ``DESKEW_DEPTH`` cycles without one, so the head of a
+marker train, then opens an observation of 32 +
 ``DESKEW_DEPTH`` - 1 cycles, one marker period and a deskew window, which ends early in the cycle in
 which all 72 lanes have arrived. Each lane counts once, with its first counted marker word in the
 observation. The spine takes the span of ``DESKEW_DEPTH`` consecutive cycles that holds the most lanes,
