@@ -757,8 +757,8 @@ release 1.3.
 Faults found in the mends of those faults
 -----------------------------------------
 
-A reading of the mended RTL found two more cases of the faults in rows 56 and 58. Each was shown with the input
-below, mended at the cause, and given a bench test that fails on the RTL before the mend.
+A reading of the mended RTL found two more cases of the faults in rows 56 and 58. Each was shown with
+the input below, mended at the cause, and given a bench test that fails on the RTL before the mend.
 
 .. list-table::
    :header-rows: 1
