@@ -28,6 +28,13 @@ proc hook_hold_options {} {
   lappend options -hold_missed_only
 }
 
+# Setup repair on global routes changes only the cells of paths under its margin. By default it first
+# sizes every cell together, mostly on paths that met.
+proc hook_setup_failing_only {} {
+  upvar #0 global_route_setup_options options
+  lappend options -few_cells
+}
+
 # Timing as sign-off reads it, for the top's hold ECO. The router's timer lets inputs of a gate that carry
 # one signal switch together, which made some AND-OR gates of the register port up to 8 ps faster than
 # sign-off's timer, which takes the inputs one by one.
