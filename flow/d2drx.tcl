@@ -81,6 +81,10 @@ set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP
 set setup_margins {cts 10 global_route 10 route 45}
 set hold_margins {cts 7 global_route 7 route 7}
 set hold_pads_misses_only 1
+# Setup repair on global routes changes only the cells of paths under its margin. Left to size every cell
+# together, it took 1,921 cells up or to a faster threshold for 2 ps of slack, 67 um2 that put the top
+# over its area goal.
+set setup_failing_only 1
 # Flat timing counts the core clock's output budgets from the whole die's mean clock arrival, which the
 # partitions' 28,000 registers set. Its reference register was 64 ps ahead of the spine's own in the hold
 # recovery's build (fab_valid[3] read +74.2 ps at the top's sign-off and +9.8 ps flat), so the routed

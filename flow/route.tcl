@@ -11,7 +11,9 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin [dict get $setup_margins global_route]
+set global_route_setup_options {}
+if {[info exists setup_failing_only] && $setup_failing_only} { run_hook setup_failing_only }
+repair_timing -setup -setup_margin [dict get $setup_margins global_route] {*}$global_route_setup_options
 repair_hold [dict get $hold_margins global_route] [dict get $setup_margins global_route]
 report_stage global_route
 detailed_placement
