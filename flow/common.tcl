@@ -94,6 +94,12 @@ proc set_layout_dont_use {} {
 # outputs met their hold budget alone and missed it by 17 ps in flat timing. On a configuration input
 # a delay cell drove 13 fF of wire at 290 ps of slew and left 35.6 ps of setup. The nets into the register
 # pins that the settings name as hold_kept_inputs take no new cell either.
+# Setup slack that hold repair keeps at a stage: the stage's setup margin, or the level's own guard.
+proc hold_setup_guard {stage} {
+  if {[info exists ::hold_setup_guards]} { return [dict get $::hold_setup_guards $stage] }
+  return [dict get $::setup_margins $stage]
+}
+
 proc repair_hold {margin {setup_margin 0}} {
   set ::hold_options {}
   if {[info exists ::hold_pads_misses_only] && $::hold_pads_misses_only} { run_hook hold_options }

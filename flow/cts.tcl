@@ -322,7 +322,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin [dict get $setup_margins cts]
 record_hold_ends [dict get $hold_margins cts]
-repair_hold [dict get $hold_margins cts] [dict get $setup_margins cts]
+repair_hold [dict get $hold_margins cts] [hold_setup_guard cts]
 report_hold_classes $build_dir/reports/cts_hold_classes.txt
 detailed_placement
 check_placement -verbose

@@ -80,6 +80,9 @@ set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP
 # in a build with margins of 4, so the margins are flat timing's floor of +1 plus 6.
 set setup_margins {cts 10 global_route 10 route 45}
 set hold_margins {cts 7 global_route 7 route 7}
+# Hold repair keeps the routed stage's setup margin from the tree on, since no later repair takes a
+# hold cell back out of a path.
+set hold_setup_guards {cts 45 global_route 45 route 45}
 set hold_pads_misses_only 1
 # Setup repair on global routes changes only the cells of paths under its margin. Left to size every cell
 # together, it took 1,921 cells up or to a faster threshold for 2 ps of slack, 67 um2 that put the top

@@ -14,7 +14,7 @@ estimate_parasitics -global_routing
 set global_route_setup_options {}
 if {[info exists setup_failing_only] && $setup_failing_only} { run_hook setup_failing_only }
 repair_timing -setup -setup_margin [dict get $setup_margins global_route] {*}$global_route_setup_options
-repair_hold [dict get $hold_margins global_route] [dict get $setup_margins global_route]
+repair_hold [dict get $hold_margins global_route] [hold_setup_guard global_route]
 report_stage global_route
 detailed_placement
 global_route -start_incremental
@@ -31,7 +31,7 @@ proc worst_slack_ps {kind} { sta::time_sta_ui [sta::worst_slack_cmd $kind] }
 if {[worst_slack_ps max] < [dict get $setup_margins route] || [worst_slack_ps min] < [dict get $hold_margins route]} {
   puts [format "ROUTE REPAIR: setup %.1f ps, hold %.1f ps on extracted wires" [worst_slack_ps max] [worst_slack_ps min]]
   repair_timing -setup -setup_margin [dict get $setup_margins route]
-  repair_hold [dict get $hold_margins route] [dict get $setup_margins route]
+  repair_hold [dict get $hold_margins route] [hold_setup_guard route]
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental
