@@ -165,6 +165,13 @@ to their ports and the register bridge's inputs alone (*Design review* rows 48, 
        met anyway. Flat timing read the PHY lanes' hold 4.6 ps worse than the routed stage, and its
        floor is +1 ps.
 
+At the top, hold repair keeps 45 ps of setup at every stage, the routed stage's margin, rather than
+the stage's own setup margin, because no later repair takes a hold cell back out of a path. With 10 ps
+at the tree stage a hold cell went onto ``sb_tx_ready`` ahead of the gate that enables all 33 sideband
+transmit registers, took 45 ps from each of them, and left flat setup at +34.0 ps. Setup repair on
+global routes changes only the cells of failing paths at the top. Left to size every cell together
+there, it took 1,921 cells up or to a faster threshold for 2 ps.
+
 Flat timing counts the top's output budgets from the mean clock arrival of every register on the die,
 and the partitions' 28,000 registers put that reference about 64 ps ahead of the spine's own mean. In
 the hold recovery's first build this left ``fab_valid[3]`` at +9.8 ps flat against +74.2 ps at the
