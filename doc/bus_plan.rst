@@ -93,27 +93,29 @@ copy's clock pin counts to the spine side, because the partition's sign-off star
 .. include:: bus_tables.inc
 
 Every bus meets setup and hold flat, in both modes and at both corners, and both sides of every
-partition budget are positive everywhere. The worst functional setup of a bus is +67.3 ps, from the
-control station to the sequencer and register port, and the fabric output register to the north pins
-keeps +95.3 ps. The worst of the whole flat design is +49.3 ps, inside the flit counter. The fabric
-outputs are counted against a reference register near the mean of every register, the partitions'
-included, and the top's routed stage allows for that with its output lead (*Constraints*, Repair
-margins). Hold is tightest on a scan hop from the PHY boundary register into payload station 1 (+7.2 ps
-at the fast corner in both modes), and the thinnest budget side is the hold of the control outputs on
-the partition side, +4.7 ps at the fast corner (module 1, ``repair_applied``). These figures are from
-the record run of commit 5035d25.
+partition budget are positive everywhere. The worst functional setup of a bus is +52.8 ps, from the
+sideband pins to the sideband port, and it is also the worst of the whole flat design. The control
+station to the sequencer and register port keeps +64.7 ps, and the fabric output register to the north
+pins +104.4 ps. The fabric outputs are counted against a reference register near the mean of every
+register, the partitions' included, and the top's routed stage allows for that with its output lead
+(*Constraints*, Repair margins). Hold is tightest between the register port's repair fields and the
+sequencer, a path from ``clk_reg`` to ``clk_core`` inside the spine (+3.5 ps at the fast corner, +2.2 ps
+in the shift mode). The thinnest budget side is the hold of the control outputs on the partition side,
++4.6 ps at the fast corner (module 2, ``repair_applied``). These figures are from the record run of
+commit 974bcf5.
 
 The station table gives each station register's distance to its pin. The lane station's hop into the
-partition takes 7.40 mm of wire in all and keeps 496.5 ps of setup. The far pair's 250 um lie in the
+partition takes 7.15 mm of wire in all and keeps 502.7 ps of setup. The far pair's 250 um lie in the
 hop from the PHY boundary register to the lane station, which runs mostly on M3, M5 and M7, takes about
-three nets per bit (3,424 nets for 1,156 bits) and keeps 267.4 ps of setup at the slow corner (module 2).
-Each partition's registers are clocked 3.8 to 14.5 ps after its stations' mean at the slow corner in flat timing.
+three nets per bit (3,411 nets for 1,156 bits) and keeps 207.8 ps of setup at the slow corner (module 3).
+Each partition's registers are clocked 1.4 ps before to 27.4 ps after its stations' mean at the slow
+corner in flat timing.
 
 In release 1.0 the far pair's stations sat in the near pair's half of the die, and the spine overran
 the lane budget by 88.5 ps. The status and register bus outputs went from a spine side of +34.4 ps to
 -24.4 ps in the first trial of the new placement, because the return from module 0 to the register
 bridge grew by 47 ps of wire and the bridge's clock came 32 ps earlier, and their share went from 50%
-to 55%. The sideband input and the PHY pins to the boundary register now keep +74.9 and +129.4 ps. *Constraints* gives each budget's derivation.
+to 55%. The sideband input and the PHY pins to the boundary register now keep +52.8 and +121.8 ps. *Constraints* gives each budget's derivation.
 
 Running the check
 -----------------

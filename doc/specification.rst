@@ -45,18 +45,19 @@ Cell counts
 The requirements plan about 110,000 cells and eight SRAMs as placed, which the limits share as about
 24,000 cells for each partition and about 14,000 for the spine. ``DESKEW_DEPTH`` was set to 7 at the
 first synthesis to bring the partition nearest its share, and it stays there. The synthesized netlists
-come to 114,757 cells for the whole die, and the layout adds the cells that the plan did not count:
+come to 115,480 cells for the whole die, and the layout adds the cells that the plan did not count:
 repair and port buffers, hold cells and the clock trees. The spine grew by about 3,600 synthesized cells
-with the link-up measurement and the sparing rules (*Sideband protocol*, Training). In release 1.1 the far
-pair's lanes run the spine's length between the PHY boundary register and their stations, which added
-about 1,200 repeaters to the spine. The sequencer fixes after release 1.1 (*Design review* rows 38 to 45)
-added about 230 synthesized cells to the spine. Release 1.2 still padded 17,150 hold cells, 3,769 in each
-partition, many of them on the SRAMs' inputs. With hold repair at its causes (SRAMs clocked ahead of
-their writers, late output registers, delay-cell port buffers on the PHY lanes, repair of the ends that
-miss only) the die has 6,359. The spine's synthesized count moves by a few hundred cells when the
-partition's timing views change, with no change of RTL. We therefore plan on about 27,400 placed cells
-for each partition, 26,300 for the spine and 135,700 for the whole die, with the eight SRAMs. The
-partition's outline does not move, since it was sized from cell area at 52% utilization.
+with the link-up measurement and the sparing rules (*Sideband protocol*, Training). In release 1.1 the
+far pair's lanes run the spine's length between the PHY boundary register and their stations, which
+added about 1,200 repeaters to the spine. The sequencer fixes after release 1.1 (*Design review* rows 38
+to 45) added about 230 synthesized cells to the spine, and the link-up mends of *Design review* rows 61
+and 62 about 720. Release 1.2 still padded 17,150 hold cells, 3,769 in each partition, many of them on
+the SRAMs' inputs. With hold repair at its causes (SRAMs clocked ahead of their writers, late output
+registers, delay-cell port buffers on the PHY lanes, repair of the ends that miss only) the die has
+6,524. The spine's synthesized count moves by a few hundred cells when the partition's timing views
+change, with no change of RTL. We therefore plan on about 27,400 placed cells for each partition, 27,000
+for the spine and 136,400 for the whole die, with the eight SRAMs. The partition's outline does not
+move, since it was sized from cell area at 52% utilization.
 
 The counts come from ``make cell-count`` on the final layouts. A synthesized cell keeps its name
 through the layout, and every stage names the cells it adds, so each placed cell falls in exactly one
@@ -76,48 +77,48 @@ logic function and are left out of the placed count.
      - about 110,000
    * - after synthesis
      - 23,768
-     - 19,685
-     - 114,757
+     - 20,408
+     - 115,480
    * - synthesized cells kept in the layout
      - 23,337
-     - 19,612
-     - 112,960
+     - 20,205
+     - 113,553
    * - scan-out buffers
      - 5
-     - 7
-     - 27
+     - 8
+     - 28
    * - port buffers
      - 933
      - 2,285
      - 6,017
    * - design and timing repair
      - 1,082
-     - 3,595
-     - 7,923
+     - 3,414
+     - 7,742
    * - clock tree
      - 525
-     - 326
-     - 2,426
+     - 430
+     - 2,530
    * - hold repair
      - 1,475
-     - 459
-     - 6,359
+     - 624
+     - 6,524
    * - placed
      - 27,357
-     - 26,284
-     - 135,712
+     - 26,966
+     - 136,394
    * - tap and end cells
      - 1,607
      - 3,152
      - 9,580
    * - placed with taps and SRAMs
      - 28,966 (2 SRAMs)
-     - 29,440
-     - 145,300 (8 SRAMs)
+     - 30,122
+     - 145,982 (8 SRAMs)
    * - fill and decap
      - 38,492
-     - 66,441
-     - 220,409
+     - 65,813
+     - 219,781
 
 Partition pipeline
 ------------------

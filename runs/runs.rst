@@ -450,3 +450,43 @@ Sign-off's own figures are in the records where it ran.
      - 0
      - 4,301.8 um2, 459 hold cells
      - ``2026-12-25-rtl-faults.rst``
+   * - link-up mends, first build, flow of ae64631 (working build)
+     - d2drx
+     - final
+     - +32.8 (sign-off +41.0)
+     - 0
+     - +7.5 (sign-off +7.3)
+     - not read
+     - 0
+     - 4,474.2 um2, over the goal (1,921 cells sized on global routes)
+     - ``2026-12-25-linkup-mends.rst``
+   * - link-up mends, global-route setup repair on failing paths only (working build)
+     - d2drx
+     - final
+     - +46.6 (sign-off +56.7, flat +34.0, under the floor)
+     - 0
+     - +7.1 (sign-off +7.1)
+     - not read
+     - 0
+     - 4,407.2 um2
+     - ``2026-12-25-linkup-mends.rst``
+   * - link-up mends, hold repair keeps 45 ps of setup, record run of 974bcf5 (clean checkout)
+     - rx_module
+     - route, eco, final
+     - unchanged (sign-off +93.7)
+     - 0
+     - unchanged (sign-off +8.0)
+     - unchanged
+     - 0
+     - 4,681.0 um2, 51.8%, layout byte-identical to 5035d25
+     - ``2026-12-25-linkup-mends.rst``
+   * - link-up mends, hold repair keeps 45 ps of setup, record run of 974bcf5 (clean checkout)
+     - d2drx
+     - route, eco, final
+     - +44.7 with the lead (sign-off +64.4, flat +52.8)
+     - 0
+     - +6.7 (sign-off +7.1, flat +3.5)
+     - not read
+     - 0
+     - 4,410.4 um2, 624 hold cells
+     - ``2026-12-25-linkup-mends.rst``

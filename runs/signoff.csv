@@ -4,19 +4,19 @@ d2drx,bench_latency_cycles,13
 d2drx,bench_latency_spread_cycles,0
 d2drx,bench_traffic_end_ns,2069
 d2drx,bench_traffic_start_ns,1181
-d2drx,cell_area_um2,4301.81
+d2drx,cell_area_um2,4410.36
 d2drx,core_area_um2,74477
 d2drx,die_area_um2,76853.6
 d2drx,excepted_endpoints,114
 d2drx,exceptions,7
-d2drx,hold_slack_ns,0.006876
+d2drx,hold_slack_ns,0.007102
 d2drx,max_delays_ns,25.5156
 d2drx,period_ns,0.888888
-d2drx,power_mw,100.773
-d2drx,setup_slack_ns,0.04964
-d2drx,synth_cells,19685
-d2drx,timed_endpoints,39980
-d2drx,wire_length_um,525223
+d2drx,power_mw,100.807
+d2drx,setup_slack_ns,0.064387
+d2drx,synth_cells,20408
+d2drx,timed_endpoints,40712
+d2drx,wire_length_um,527934
 rx_module,bench_flits_per_kilocycle,2000
 rx_module,bench_latency_cycles,13
 rx_module,bench_latency_spread_cycles,0
