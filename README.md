@@ -7,17 +7,18 @@ lane grades, trades repair and retrain requests with the far die over a sideband
 54-byte payloads per cycle on an 864-bit fabric stream. The top level `d2drx` is the spine; it places
 four copies of the hardened partition `rx_module`.
 
-![d2drx routed, cells coloured by unit: lane stations cyan, payload stations red and control stations purple in columns beside each partition's pin band, the PHY boundary register blue at the south edge (record run of commit 5035d25, 2026-12-25)](runs/2026-12-25-rtl-faults-top.png)
+![d2drx routed, cells coloured by unit: lane stations cyan, payload stations red and control stations purple in columns beside each partition's pin band, the PHY boundary register blue at the south edge (record run of commit 974bcf5, 2026-12-25)](runs/2026-12-25-linkup-mends-top.png)
 
-This revision mends five functional faults of release 1.3 (commit e5e1e42, tag `release-1.3`) and one
-constraint that timed nothing in the functional mode (*Design review* rows 55 to 60): a spare that
+This revision mends seven functional faults of release 1.3 (commit e5e1e42, tag `release-1.3`) and one
+constraint that timed nothing in the functional mode (*Design review* rows 55 to 62): a spare that
 failed the alignment was graded good again and could be repaired into service, a far `TRAIN_REQ` did not
-restart a lone alignment's wait, marker words on a module without lock or on one stuck lane kept the port
-from being measured, a withdrawn repair stayed pending, and the reset pins' functional paths to the
-ready and valid outputs ran through an arc that the timer skipped. Both levels were laid out again from
-the mended RTL, with the tree builder's skew bound at 5% of the core period
-(`runs/2026-12-25-rtl-faults.rst`). The record run of commit 5035d25 from a clean checkout gave SIGNOFF
-PASS at both levels with every own check passing. The figures below are from that run.
+restart a lone alignment's wait or the port measurement's, marker words on a module without lock or on
+a lane stuck on one training flit kept the port from being measured, a withdrawn repair stayed pending,
+and the reset pins' functional paths to the ready and valid outputs ran through an arc that the timer
+skipped. The partition was laid out again for the first five (`runs/2026-12-25-rtl-faults.rst`), and the
+top again for the last two, whose mends are in the spine alone (`runs/2026-12-25-linkup-mends.rst`).
+The record run of commit 974bcf5 from a clean checkout gave SIGNOFF PASS at both levels with every own
+check passing. The figures below are from that run.
 
 ## Targets and results
 
@@ -26,19 +27,19 @@ estimates.
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
-| core clock | 1.125 GHz (888.9 ps) | rx_module setup +93.7 ps, hold +8.0 ps; d2drx setup +49.6 ps, hold +6.9 ps; both modes, every corner | `runs/signoff.csv` |
+| core clock | 1.125 GHz (888.9 ps) | rx_module setup +93.7 ps, hold +8.0 ps; d2drx setup +64.4 ps, hold +7.1 ps; both modes, every corner | `runs/signoff.csv` |
 | register clock | 562.5 MHz, divided and synchronous | generated in the spine, timed with clk_core | `constraints/d2drx_clocks.sdc` |
 | scan shift | 200 MHz, full scan | every chain shifts at both levels (8 per partition; 40 at the top, 32 of them through the partitions) | `make checks` |
 | throughput | 2,000 flits per 1,000 cycles | 2,000 (bench, `test=workload`) | `runs/signoff.csv` |
 | latency | at most 18 cycles, same for all modules | 13 cycles for every module in every run that checks it, on the RTL and both levels' final netlists | *Specification*, Latency |
-| cells as placed | about 110,000 and 8 SRAMs | 114,757 synthesized, 135,712 placed, 6,359 of them hold repair (whole die, see Cell counts) | `make cell-count` |
+| cells as placed | about 110,000 and 8 SRAMs | 115,480 synthesized, 136,394 placed, 6,524 of them hold repair (whole die, see Cell counts) | `make cell-count` |
 | partition utilization | 52% | 51.8% routed (SRAMs and taps included) | `scripts/check_utilization.py` |
 | channel between partitions | at most 12 um | 9.72 um | `scripts/check_channel.py` |
-| SLVT share | at most 32% of cells | 2.6% (rx_module), 3.4% (whole die) | `scripts/check_slvt_share.py` |
+| SLVT share | at most 32% of cells | 2.6% (rx_module), 4.2% (whole die) | `scripts/check_slvt_share.py` |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%, top 1.68% from 49 bump sites per rail (estimates) | `runs/signoff.csv` |
-| power | goals of 20.3 and 101.5 mW | rx_module 20.27 mW, d2drx 100.77 mW with four partitions (estimates) | `runs/signoff.csv` |
-| port budget for each partition | a budget each | six budget groups, both sides positive at every copy, in both modes and at both corners (worst 4.7 ps, the control outputs' hold on the partition side) | `make bus-tables`, *Spine bus plan* |
-| flat timing of both levels | setup and hold met | met in both modes at both corners, above the floors of +40 ps setup and +1 ps hold: functional setup +49.3 ps (slow), hold +7.2 ps (fast); shift hold +7.2 ps | `make flat-timing` |
+| power | goals of 20.3 and 101.5 mW | rx_module 20.27 mW, d2drx 100.81 mW with four partitions (estimates) | `runs/signoff.csv` |
+| port budget for each partition | a budget each | six budget groups, both sides positive at every copy, in both modes and at both corners (worst 4.6 ps, the control outputs' hold on the partition side) | `make bus-tables`, *Spine bus plan* |
+| flat timing of both levels | setup and hold met | met in both modes at both corners, above the floors of +40 ps setup and +1 ps hold: functional setup +52.8 ps (slow), hold +3.5 ps (fast); shift hold +2.2 ps | `make flat-timing` |
 
 ## Cell counts
 
@@ -49,8 +50,8 @@ copies of the partition. `make cell-count` writes the breakdown by layout stage 
 | level | planned | synthesized | placed | placed with taps and SRAMs |
 | --- | --- | --- | --- | --- |
 | rx_module, each | about 24,000 | 23,768 | 27,357 | 28,966 |
-| d2drx, spine only | about 14,000 | 19,685 | 26,284 | 29,440 |
-| whole die | about 110,000 and 8 SRAMs | 114,757 | 135,712 | 145,300 (8 SRAMs) |
+| d2drx, spine only | about 14,000 | 20,408 | 26,966 | 30,122 |
+| whole die | about 110,000 and 8 SRAMs | 115,480 | 136,394 | 145,982 (8 SRAMs) |
 
 ## RTL freeze and outline
 
@@ -62,8 +63,9 @@ f99cdd4, for the interrupt at failed alignments and for the port's measured phas
 it: the first was read before it was written, the other two are the fixes that the readings proposed,
 and the first of those was read again once written. Commit c136390 changed two RTL comments only.
 Commit 98fd18e mends five functional faults in the classifier, the sequencer and the marker detectors
-(rows 55 to 59, record `runs/2026-12-25-rtl-faults.rst`), each with a bench test that fails on the RTL
-before it. An RTL change needs a reason from a report, a review or a failing test. The outlines did not
+(rows 55 to 59, record `runs/2026-12-25-rtl-faults.rst`), and commit 9b2528e two more in the sequencer
+and the marker detectors (rows 61 and 62, record `runs/2026-12-25-linkup-mends.rst`), each with a bench
+test that fails on the RTL before it. An RTL change needs a reason from a report, a review or a failing test. The outlines did not
 move, and they are the die-area goals of the specification's limits (13,300 um2 and 76,860 um2):
 
 | level | die (um) | core (um) |
@@ -76,24 +78,21 @@ spine width and the channel in `flow/d2drx.tcl`.
 
 ## Status
 
-The record run, `make signoff THREADS=8` (record mode) on a clean checkout of commit 5035d25, took 96
-minutes and exited 0 with SIGNOFF PASS at both levels (`runs/2026-12-25-rtl-faults.rst`). Its figures
-are in `runs/signoff.csv`. The last release is still release 1.3 (commit e5e1e42, tag `release-1.3`);
-no release run has judged this revision.
+The record run, `make signoff THREADS=8` (record mode) on a clean checkout of commit 974bcf5, took 116
+minutes and exited 0 with SIGNOFF PASS at both levels (`runs/2026-12-25-linkup-mends.rst`). Its figures
+are in `runs/signoff.csv`. The commits after it change documents and run records only. The last release
+is still release 1.3 (commit e5e1e42, tag `release-1.3`); no release run has judged this revision.
 
 | level | verdict | checks | coverage (lines, branches) | mutants (all, control) |
 | --- | --- | --- | --- | --- |
-| rx_module | SIGNOFF PASS | 27 pass, lock passed in a run of its own | 99.8%, 97.7% | 27 of 30, 20 of 20 |
+| rx_module | SIGNOFF PASS | 28 pass | 99.8%, 97.7% | 27 of 30, 20 of 20 |
 | d2drx | SIGNOFF PASS | 29 pass | 98.8%, 95.8% | 28 of 30, 19 of 20 |
 
 Every own check passed in that run: scan shift through every chain, SLVT share, utilization, channels,
 clock report, flat timing with its floors, the budget check, the four-state reset check, the hold cell
-ceiling and the hand-off read-back. `signoff/pending` is empty. The bench test added after that run
-(commit be9ea4f, every lane frozen on the marker word) changes only the testbench. Sign-off's function
-checks on it (`make function`) passed at both levels: bench, coverage at 99.8% and 97.7% (partition)
-and 98.8% and 95.8% (top), and mutants at the top 28 of 30 and 19 of 20, the figures in the table
-(`runs/excerpts/2026-12-25-function-be9ea4f.txt`). The record run itself had 27 of 30 at the top.
-CI last passed at the landing of commit f78c3a2; these commits are judged at this landing.
+ceiling and the hand-off read-back. `signoff/pending` is empty. The partition's final layout is
+byte-identical to that of the record run of commit 5035d25, since the last two mends are in the spine.
+CI last passed at the landing of commit ae64631; these commits are judged at this landing.
 
 Hand-off: `make handoff` (part of `make signoff`) writes the GDS, LEF, Liberty, netlists, SPEF,
 standalone constraints and reports of both levels to `build/handoff`, and reads each view back with the
@@ -146,15 +145,17 @@ Found by the tests and by reading:
   with and without the fault. Run on lane 0 of module 0 after lane 1 of module 3 (`0 7`), the same
   model finds 2,540 differing cases, and the votes of `test=link_faults` catch that fault.
 - The top's drop analysis loads each partition's power at one point, not over its supply pins.
-- The thinnest budget side is the hold of the control outputs on the partition side, 4.7 ps at the
-  fast corner (module 1, `repair_applied`).
+- The thinnest budget side is the hold of the control outputs on the partition side, 4.6 ps at the
+  fast corner (module 2, `repair_applied`).
 - Flat timing counts the top's port budgets from a reference register near the mean of all registers,
   the partitions' included, about 64 ps earlier than the spine's own mean. The top's routed stage makes
   up for it with a fixed output lead of 65 ps, a figure measured on one build (*Constraints*, Repair
   margins), not computed by the flow, so a layout that moves the die's mean arrival needs it measured
   again. The lead applies to outputs only; flat hold on the inputs is not given the same allowance.
-- Flat hold is +7.2 ps at the fast corner in both modes, on a scan hop from the PHY boundary register
-  into payload station 1, against a floor of +1 ps.
+- Flat hold is +3.5 ps at the fast corner (+2.2 ps in the shift mode), against a floor of +1 ps, on the
+  path from the register port's repair fields to the sequencer, from `clk_reg` to `clk_core`. The top's
+  own sign-off reads +7.1 ps. Its hold repair now keeps 45 ps of setup at every stage, and the routed
+  stage ended 0.3 ps short of its hold margin of 7 ps.
 - The late output registers move hold need onto their own inputs and onto the scan hops into them, and
   the scan chains were not reordered.
 - The partition's lane inputs still take 380 hold cells a copy. A delay-cell port buffer there made
@@ -165,10 +166,13 @@ Found by the tests and by reading:
   fixes got a tree two levels deeper, with 0.59 mW more. At 44 ps it builds one like the earlier
   netlist's, but nothing else steers it, so a later netlist needs its clock-buffer count and the
   partition's power checked again.
-- A far `TRAIN_REQ` whose exchange completes while the port is being measured, before the measurement
-  loads the flit counter, leaves the module aligned at the port's point, which can come less than 16
-  flits after that exchange. The restart of the wait covers lone alignments only. Found by reading; no
-  run covers it.
+- A far `TRAIN_REQ` taken in the last four cycles before the port measurement sets the flit number no
+  longer stops it, and its module is aligned alone. That window was found by reading the pipeline; no
+  run places a request in it. The bench's checks of a restarted measurement place our `TRAIN_ACK` 8 to
+  20 cycles away from a marker train, so they would not catch a wait a few cycles short of 32. They
+  cover neither a far `TRAIN_ACK` as the late exchange nor a request for a module without lock.
+- A lane that repeats a marker word every 8 cycles or more counts again in the port measurement, as the
+  rule says. No run tests a period beyond `DESKEW_DEPTH`.
 - The bench's reference model holds a lane spared at a start failing only until the next core reset,
   not until an alignment passes it. No current test needs more.
 - The kit has no layout of its SRAMs, so their cells in the hand-off GDS are empty placeholders, and
