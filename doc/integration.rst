@@ -164,7 +164,7 @@ views carry both, so a top built on the views sees the outputs' later clock-to-o
 Resets
 ------
 
-Apply ``clk_core`` before releasing either reset. ``rst_core_n`` must stay asserted for at least three
+Apply ``clk_core`` before releasing either reset. ``rst_core_n`` must stay asserted for at least five
 rising edges of ``clk_core``, at power-up too. Release ``rst_core_n`` first, and ``rst_reg_n`` at
 least four ``clk_reg_out`` cycles later. The clock divider is held while both resets are asserted, so
 ``clk_reg_out`` stops until ``rst_core_n`` is released, and the register-port master needs those four

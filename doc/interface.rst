@@ -568,7 +568,7 @@ which asserts at once. The paths from a reset pin to ``sb_rx_ready`` and ``fab_v
 core cycles, so no transfer is taken on any core edge that comes two cycles or more after a reset
 asserts. The paths to the register port's outputs are timed to one core cycle and that port's output
 budget. The clock divider is held only while both resets are asserted. ``rst_core_n`` must stay asserted
-for at least three rising edges of ``clk_core``, at power-up too. It must be released first and
+for at least five rising edges of ``clk_core``, at power-up too. It must be released first and
 ``rst_reg_n`` at least four ``clk_reg_out`` cycles later.
 
 Partition ports
